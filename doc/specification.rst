@@ -1,0 +1,329 @@
+Polecat-MTP specification
+=========================
+
+Polecat-MTP is the track candidate processor of a second-stage muon trigger.
+One chip serves eight trigger sectors.
+In every 25 ns bunch crossing each sector delivers up to three segments from each of its inner, middle and outer stations.
+A tile per sector forms the 27 station combinations (chains) of its crossing, fits each chain with a chi-square against a cut and keeps up to four candidates.
+The top collects the 32 candidates of a crossing, removes duplicates at the seven internal sector boundaries and sends the best eight.
+The core clock runs at 1.08 GHz (926 ps), so a crossing lasts exactly 27 cycles.
+
+The design has two levels.
+The tile (``polecat_tile``) is a hardened partition placed eight times.
+The block top (``polecat_mtp``) holds the eight tiles and its own logic.
+Ports, registers, word layouts and reset behaviour are given in :doc:`interface`.
+The executable form of the arithmetic below is the reference model in ``model/polecat_model.py``.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Instances
+     - Sizing parameter
+   * - ``polecat_tile``
+     - 26,000
+     - 8
+     - ``NUM_ENGINES`` in ``polecat_pkg`` (4 to 6 accepted)
+   * - ``polecat_mtp`` own logic
+     - 14,000
+     - 1
+     - none
+   * - block
+     - 222,000 placed instances
+     -
+     -
+
+``NUM_ENGINES`` is set to the engine count whose first synthesis comes nearest 26,000 cells.
+The counts at four, five and six engines are recorded in ``runs/`` and in the sizing section below.
+The tile accepts a sector-event every L + 4 cycles, where L = ceil(81 / ``NUM_ENGINES``).
+
+Tile
+----
+
+The tile is a pipeline of five units, all on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - segment store
+     - ``seg_store``
+     - two banks, each holding one crossing: three slots for each station, 40 bits each, slot valid bits, crossing number and record flags
+   * - scheduler and crossbar
+     - ``chain_sched``, ``chain_xbar``
+     - issue the 81 terms of the 27 chains to the engines, merge split chains
+   * - momentum unit
+     - ``momentum_unit``
+     - one lane per engine: sagitta, chord slope, momentum by reciprocal, charge, momentum bin
+   * - chi-square engines
+     - ``chi2_engine`` (``NUM_ENGINES`` copies)
+     - residual, square, weight, one-cycle accumulate-compare
+   * - ranking unit
+     - ``rank_unit``
+     - own copy of an event's 27 results, four rounds of best-chain selection
+   * - tile registers
+     - ``tile_regs``
+     - cut, geometry and momentum constants, inverse-variance table, status and counters
+
+``chain_fitter`` groups the scheduler, crossbar, momentum lanes, engines and the merge of split chains.
+
+Segment store
+~~~~~~~~~~~~~
+
+A sector sends every crossing as one or more words on consecutive cycles.
+An empty crossing is a single word with station code 3 and the last flag.
+A word with station code 0, 1 or 2 carries one segment for the inner, middle or outer station.
+Segments of one station take slots 0, 1 and 2 in arrival order.
+
+A valid word starts a crossing when no bank is open, when the open bank's crossing number differs from the word's, or after a cycle without ``seg_valid``.
+The open bank closes on the first of these events:
+
+* a word with the last flag, which is itself stored;
+* a word whose crossing number differs from the bank's, which then starts the next crossing;
+* a cycle without ``seg_valid``.
+
+A bank closed by either of the last two events has no last flag, so its record carries the no-last flag and ``TILE_NO_LAST`` counts it.
+Closing on the first idle cycle keeps the close at most one cycle after the crossing's last word, so a lost flag never delays the next crossing.
+A fourth segment for one station is dropped, the record carries the extra-segment flag and ``TILE_EXTRA_SEGMENTS`` counts it.
+
+A crossing that starts while both banks are occupied is dropped whole.
+Its words are discarded, ``TILE_DROPPED_CROSSINGS`` counts it and the tile still sends a record for it, four invalid words with the dropped flag.
+
+After a core reset the store discards words until a crossing starts.
+The cycle before the first cycle out of reset counts as a cycle with ``seg_valid``, so the tail of a crossing in flight at the release is never taken as a whole crossing.
+
+A bank is occupied from the word that opens it until the last term of its event has been issued to the engines.
+At that point every value that ranking needs from the bank (middle positions, middle qualities, slot valid bits, crossing number and flags) has been copied into the ranking path.
+Banks are processed in the order they closed.
+
+Chains and terms
+~~~~~~~~~~~~~~~~
+
+Chain c = 9 i + 3 m + o combines inner slot i, middle slot m and outer slot o.
+A chain is valid when all three of its slots hold a segment.
+Term t = 3 c + j is the residual of chain c at station j (0 inner, 1 middle, 2 outer).
+
+With L = ceil(81 / ``NUM_ENGINES``), engine e takes terms e L to min(e L + L, 81) - 1, one per cycle on cycles 0 to L - 1 of the event.
+A chain whose terms fall on two engines is accumulated in two parts, and the merge adds them.
+At five engines L is 17 and chains 5, 11 and 22 are split.
+Terms of invalid chains run as bubbles, so the schedule never depends on occupancy.
+Four cycles of bank switch and schedule restart follow the L busy cycles, so the tile accepts one event every L + 4 cycles (21 at five engines).
+
+Momentum
+~~~~~~~~
+
+The positions p_I, p_M and p_O of the chain's three segments are signed 16-bit values.
+F is ``TILE_FRACTION`` (unsigned, 16 fraction bits), S is ``TILE_SLOPE_SCALE`` and K is ``TILE_MOMENTUM_SCALE`` (both unsigned 16 bits).
+Shifts of signed values are arithmetic (floor), and clamp16 limits a value to -32768 to 32767.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - chord span d
+     - p_O - p_I (17 bits)
+   * - chord at the middle station
+     - p_I + ((d * F) >>> 16)
+   * - sagitta s
+     - p_M - chord, limited to -32767 to 32767
+   * - chord slope
+     - clamp16((d * S) >>> 16)
+   * - charge
+     - 1 when s < 0, else 0
+   * - a
+     - abs(s), 0 to 32767
+   * - momentum for a = 0
+     - 4095
+   * - n
+     - leading zeros of a in 15 bits (0 to 14)
+   * - reciprocal index
+     - bits 13:9 of (a << n), 15 bits wide
+   * - R
+     - floor(2^22 / (65 + 2 index)), 33026 to 64527
+   * - momentum for a > 0
+     - min(4095, (K * R) >> (26 - n))
+   * - momentum bin
+     - momentum bits 11:8
+
+Chi-square
+~~~~~~~~~~
+
+For term (c, j), theta is the angle of the chain's station-j segment (signed 16 bits), C_j is ``TILE_CURVATURE_j`` (signed 16 bits) and W is table entry 16 j + bin (unsigned 16 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+   * - predicted angle
+     - clamp16(slope + ((C_j * s) >>> 12))
+   * - residual r
+     - clamp16(theta - predicted angle)
+   * - square
+     - min(65535, (r * r) >> 14)
+   * - term
+     - (square * W) >> 12, below 2^20
+   * - chain sum T
+     - T_0 + T_1 + T_2
+   * - chi-square
+     - min(2^20 - 1, T)
+   * - pass
+     - chain valid and T not above ``TILE_CUT``
+
+The engine's accumulator is 20 bits wide and saturates, with a sticky overflow bit, so a chain whose sum overflowed never passes.
+The compare runs beside the add on the carry-save form of accumulator, term and negated cut, so the accumulate-compare fits one cycle at the slow corner.
+For a split chain the merge adds the two partial sums and compares the total with the cut.
+
+Ranking
+~~~~~~~
+
+When the last result of an event is final the ranking unit copies all 27 results (chi-square, pass, momentum, charge) into a bank of its own, so the engines can start the next event.
+Four rounds follow, two cycles each.
+A round takes the passing chain with the smallest chi-square, ties going to the lower chain number, and sends its candidate word as the round ends.
+It then removes every chain that shares an inner, middle or outer slot with the winner.
+A round that finds no chain sends an invalid word.
+So a tile's record is always four words, best first.
+
+The candidate word holds the chain's chi-square code, momentum bits 11:4, charge, bits 15:8 of the middle segment's position and bits 7:5 of its quality (layout in :doc:`interface`).
+The chi-square code is an order-preserving 6-bit compression.
+Values below 4 keep their value.
+For a value whose highest set bit is k (2 to 16) the code is 4 (k - 1) plus bits k-1:k-2 of the value.
+Values of 2^17 and above give 63.
+
+Records leave the tile in the order their crossings started, one word as each ranking round ends.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - segment ingress
+     - ``seg_ingress``
+     - port registers for the eight segment streams, admission of whole crossings by the run bit, equal pipelines to the tiles
+   * - register port
+     - ``reg_port``
+     - request/acknowledge port on ``reg_clk``, four-phase handshake into ``clk``, busy level back into ``reg_clk``
+   * - configuration bus
+     - ``cfg_bus``
+     - one access at a time to a tile, to all tiles (broadcast write) or to the top registers
+   * - candidate merge
+     - ``cand_merge``
+     - aligns the eight tile records of a crossing, removes duplicates, compacts, merges the best eight, frames four output words
+   * - top registers
+     - ``top_regs``
+     - run bit, chip number, duplicate windows, status and counters
+   * - wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - ICG cell, two-flop synchroniser and reset synchroniser
+
+Admission
+~~~~~~~~~
+
+The run bit is applied at the ingress to whole crossings, identically for all sectors.
+When the first word of a new crossing number arrives on any sector, the ingress records whether the run bit is set, and every sector's words of that crossing are forwarded to the tiles or discarded together.
+So clearing the run bit never cuts a crossing, and every crossing already admitted is processed and sent.
+A crossing whose first word reaches the block ports after ``reg_ack`` has risen for the write that sets the run bit is admitted.
+While stopped, no words reach the tiles and no candidate words are sent.
+
+Constants (cut, fraction, scales, curvatures, table, chip number, duplicate windows) are written only while stopped and idle.
+A write to them while the run bit is set or while any admitted crossing is still in flight is acknowledged and not applied, and it sets the sticky error bit of the unit written (``TILE_STATUS`` or ``TOP_STATUS``).
+So every crossing of a run sees one set of constants in every tile.
+Reads are always allowed.
+
+Merge
+~~~~~
+
+Each admitted crossing opens an entry in the merge when its first word reaches the ingress.
+The entry closes at a fixed deadline, ``MERGE_DEADLINE`` cycles after that first word, which is when the last legal record can arrive (the latest sector two cycles behind, nine words, one idle cycle to close the bank and the tile's fixed latency).
+A tile whose record is not complete by then is marked absent and its words are ignored.
+A record that arrives for a crossing that is not open is dropped and counted in ``TOP_LATE_RECORDS``.
+So one late tile never shifts the following crossings.
+
+At the close the merge removes duplicates.
+Candidates a of tile k and b of tile k + 1 (k = 0 to 6) are duplicates when both are valid, a's position code is at least 127 - PW, b's position code (signed) is at most PW - 128, and their momentum codes differ by at most MW.
+PW and MW are the position and momentum windows of ``TOP_DUPLICATE_WINDOW``.
+The candidate with the larger chi-square code is dropped, and on equal codes the one of tile k + 1.
+All pairs are judged together on the lists as received, and a candidate that loses any pair is dropped.
+Each tile's list is then compacted, keeping its order, and the best eight of the eight sorted lists are taken by chi-square code, ties going to the lower tile number and then to the earlier list place.
+
+The merge sends four 64-bit words on consecutive cycles, best candidates first, two a word with the better in the low half, and flags the fourth with ``cand_last``.
+Places after the last candidate are zero words.
+The sector field of each candidate is 8 times the chip number plus the tile number.
+The boundary between the last sector of one chip and the first of the next is left to the next trigger stage.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 926 ps
+     - tiles and top datapath
+   * - ``reg_clk``
+     - 10 ns
+     - register port front end, asynchronous to ``clk``
+
+Uncertainty is 28 ps for setup and 10 ps for hold.
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
+The modes are ``func`` and ``shift``.
+In ``shift`` both clock pins run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 and only shift paths are timed.
+
+Each reset asserts asynchronously and is released through a ``reset_sync`` of its own domain.
+The top releases the tiles' ``rst_n`` from a registered copy of its synchronised core reset, so all tiles leave reset on the same cycle.
+Every functional flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one.
+The reset synchronisers are the only asynchronous-reset flip-flops and stay off the scan chains.
+In test mode (``scan_mode`` 1) each synchroniser passes its reset pin straight through.
+Clock gates are ICG cells behind ``clock_gate`` with the test enable tied to ``scan_en``.
+The store banks, the ranking bank, the result array, the table and the configuration registers are gated.
+
+Scan
+----
+
+Every flip-flop but the reset synchronisers is a scan flip-flop.
+Each tile has four chains on ``clk``.
+The top has two chains of its own, one on ``clk`` and one on ``reg_clk``.
+Block scan bit 4 k + i is chain i of tile k, bit 32 is the top's ``clk`` chain and bit 33 its ``reg_clk`` chain.
+Chains are stitched by location after the first global placement, and until then the RTL ties every ``scan_out`` low.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Split
+   * - latency
+     - 72 cycles, first segment word in to last candidate word out
+     - nine words 8, sector skew 2, ingress 3, store 2, first sagitta 3, schedule 17, engine pipeline 9, merge 1, ranking 8, tile output 1, top transport 1, duplicates and compaction 3, best eight 3, framing 4, output register 1: 66, leaving 6
+   * - throughput
+     - one sector-event every L + 4 cycles (21 at five engines)
+     - against 27 cycles a crossing
+   * - clock insertion
+     - 595 ps from the block pin, 350 ps from a tile pin
+     - 245 ps for the top tree to the tile pins
+   * - skew
+     - 80 ps in a tile, 100 ps over the block
+     - the tile's tree aims at 60 ps
+   * - SLVT
+     - 28% of cells
+     - each level
+   * - ports
+     - segments 380 ps in, candidates 425 ps out, register port 5 ns in and out
+     - tile ports registered on both sides
