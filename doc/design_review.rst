@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second set of cases was raised against it later.
+Each row gives the failing case, its severity, the fix taken into the specification (or the reason for none) and the test or run that covers it.
+Bench runs are those of ``tb/polecat_mtp_tb.sv``, selected by ``+test=NAME``.
+Whether each run passes at a given commit is recorded in ``runs/`` and in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one set of 27 chain results and events 21 cycles apart, the next event's first merges land while rounds 3 and 4 of the current ranking still read, so a round can send a chain of the next crossing.
+     - serious
+     - The ranking unit copies the 27 results into its own bank when the last result is final.
+     - bench ``rate`` at 21 cycles, every word compared; ranking bank counted at first synthesis
+   * - R2
+     - Dropping only chains that share two segments loses the second of two parallel muons behind three ghost chains of lower chi-square.
+     - serious
+     - Every chain that shares any segment with the round's winner is removed.
+     - bench ``directed`` (two muons with three ghosts)
+   * - R3
+     - Removing a duplicate from the middle of a tile's list leaves a hole, so the best-eight merge sends seven candidates or sends them out of order.
+     - serious
+     - Each tile's list is compacted after duplicate removal, before the best-eight merge.
+     - bench ``directed`` (duplicate in mid-list)
+   * - R4
+     - Two copies of one muon with equal chi-square codes: "drop the larger" drops neither or both.
+     - minor
+     - On equal codes the candidate of the higher-numbered sector is dropped.
+     - bench ``directed`` (equal-code duplicate)
+   * - R5
+     - Writes held until the engines are between events hang the port at full occupancy, and a broadcast write can land before a crossing in one tile and after it in another.
+     - serious
+     - Constants are written only while stopped; a write while running is acknowledged, not applied, and sets a sticky error bit; while stopped no segments are processed and no candidates sent.
+     - bench ``registers`` (write while running, stop, reload, start, broadcast)
+   * - R6
+     - A merge time-out counted from the first record drops a legal sector that starts later, and the late record then joins the next crossing, so the tile stays one crossing behind.
+     - serious
+     - Sectors send at least one word a crossing, on consecutive cycles, within two cycles of each other; records align by crossing number; a crossing closes at a fixed deadline from its first word; a record for a crossing not open is dropped and counted.
+     - bench ``sectors`` (skewed, silent and late sectors); latency bound on every crossing
+   * - R7
+     - A store that closes only on the last flag joins two crossings when a flag is lost, and after a reset in mid-crossing takes the tail as a whole crossing.
+     - serious
+     - The bank also closes on a changed crossing number, and the record is flagged; after a reset words are discarded until a crossing starts.
+     - bench ``errors`` (lost last flag, number change); bench ``core_reset`` (reset in mid-traffic)
+   * - R8
+     - After a ``reg_clk`` reset alone, a late acknowledge of the cut access completes the next access, which then runs after being acknowledged.
+     - serious
+     - The core holds a busy level, synchronised into ``reg_clk``, from taking a request until it drops its acknowledge; the port takes no request while busy is high; the core-side read data register has no reset.
+     - bench ``reg_reset`` (reset during a slow access, new access in the first accepted cycle)
+   * - R9
+     - The engine count nearest 26,000 cells could be four, which gives 25 cycles against a throughput goal of 21.
+     - serious
+     - The throughput target is ceil(81 / ``NUM_ENGINES``) + 4 for the count chosen at the first synthesis.
+     - bench ``rate`` (``FIGURE event_interval_cycles``); sizing counts in ``runs/``
+   * - R10
+     - The latency spare rested on seven engine stages, no sagitta ahead of the first term and serial tile output; recounted the path is 66 of 72 cycles.
+     - serious
+     - Budget recounted with two-cycle multipliers, sagitta first, each word sent as its round ends and a sector skew of two cycles.
+     - bench ``workload`` (``FIGURE latency_cycles``); 72-cycle bound checked on every legal crossing of every run
+   * - R11
+     - A clock pin on the east edge is about 324 um from the farthest tile pin, about 330 ps of wire against 245 ps for the top tree.
+     - serious
+     - The ``clk`` pin is on the west edge at the middle channel (about 220 um), with the trunk on M6 and M7, and the tile tree aims at 60 ps of skew.
+     - top floorplan script (pin place); insertion and skew script on flat timing after the clock tree
+   * - R12
+     - An IR split of 0.8% tile and 1.6% top, with one feed point a bump, reads about 2.7% in the top grid.
+     - serious
+     - Split 0.5% tile and 2.5% top at 1.25 times the workload power (0.4% and 2.0% at the workload's own power); feed points along the M9 straps under each pad.
+     - sign-off ``ir`` at both levels; own sum of the two drops per rail
+   * - R13
+     - The cell ceiling at twice the estimate lets a count three times the estimate pass; insertion and skew are not locked.
+     - minor
+     - None: the ceiling is a ceiling and the size is tracked against 26,000 and 14,000 in the documents. Insertion and skew are judged by the project's own script on flat timing.
+     - cell counts at each synthesis in ``runs/``; insertion and skew script
+   * - R14
+     - The one-cycle accumulate-compare has about 730 ps at SS after uncertainty and OCV, and add, saturate and compare in series need about 740 ps.
+     - note
+     - The compare runs beside the add on the carry-save form of accumulator, term and negated cut.
+     - placed timing of the accumulate path at SS
+   * - R15
+     - The first tile estimate of 99 x 66 um leaves room for too few flip-flops.
+     - minor
+     - The outline follows the first synthesis (about 110 x 74 um estimated).
+     - sizing synthesis and floorplan script
+   * - S1
+     - Two store banks held until ranking ends stay occupied for 48 cycles, which allows one event every 24 cycles against the goal of 21.
+     - serious
+     - A store bank is freed once its last term has been issued; ranking takes middle positions, qualities and the record context with the event.
+     - bench ``rate`` at 21 cycles with no lost crossing
+   * - S2
+     - Clearing the run bit in mid-crossing discards the rest of the crossing, leaves a stale open bank and cuts an output frame, and the old fragment is then fitted with new constants.
+     - serious
+     - The run bit is applied at the ingress to whole crossings, identically for all sectors; crossings already admitted are processed and sent; constant writes are refused until the pipeline is empty. Tiles get the run bit as ``cfg_run``.
+     - bench ``registers`` (stop in mid-crossing, then reload and start)
+   * - S3
+     - A lost last flag keeps the bank open until the next crossing 27 cycles later, so its flagged record misses the deadline and the next crossings are delayed or dropped.
+     - serious
+     - An open bank also closes on the first cycle without ``seg_valid``, and the merge deadline allows for that cycle.
+     - bench ``errors`` (lost last flag followed by ordinary crossings, all sent)
