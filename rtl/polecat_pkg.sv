@@ -89,7 +89,7 @@ package polecat_pkg;
 
   // reciprocal table entry, 2^22 / (65 + 2 idx)
   function automatic logic [15:0] reciprocal(input logic [4:0] index);
-    return 16'(22'h40_0000 / (22'd65 + 22'(index) * 22'd2));
+    return 16'(23'h40_0000 / (23'd65 + 23'(index) * 23'd2));
   endfunction
 
   // order-preserving 6-bit code of a chi-square
