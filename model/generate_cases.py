@@ -18,10 +18,10 @@ EMPTY = [model.encode_word(model.STATION_NONE, None, True)]
 # timing models the expected results must not depend on
 TIMING_GRID = [
     Timing(tile_latency=latency, merge_deadline=deadline, start_delay=start, bank_hold=hold, record_spacing=spacing)
-    for latency in (39, 42, 45, 47)
-    for deadline in sorted({58, latency + 11})
-    for start in (3, 5, 8)
-    for hold in (17, 20)
+    for latency in (model.TIMING.tile_latency - 6, model.TIMING.tile_latency - 3, model.TIMING.tile_latency)
+    for deadline in sorted({model.TIMING.merge_deadline, latency + 11})
+    for start in (2, 5, 8)
+    for hold in (model.TIMING.bank_hold - 2, model.TIMING.bank_hold)
     for spacing in (4, 8)
 ]
 
@@ -246,7 +246,7 @@ def rate_case():
     config = case.configuration().tiles[0]
     for index in range(24):
         for sector, data in enumerate(physics_crossing(rng, config, 0.08)):
-            case.send(index * 21, sector, 0x300 + index, data)
+            case.send(index * model.TIMING.event_interval, sector, 0x300 + index, data)
     return case
 
 

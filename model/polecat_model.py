@@ -1,16 +1,19 @@
 from dataclasses import dataclass, field
 
 
-# timing model in clk cycles
-# these are budget figures and must be set from the figures measured on the RTL
-# every time is taken at the block ports, so the ingress delay cancels out
+# tile size, as in polecat_pkg
+NUM_ENGINES = 4
+TERMS_PER_ENGINE = -(-81 // NUM_ENGINES)
+
+
 @dataclass(frozen=True)
 class Timing:
-    event_interval: int = 21  # L + 4 at five engines
-    start_delay: int = 5  # bank close to the first term of its event (store 2, first sagitta 3)
-    bank_hold: int = 17  # a bank stays occupied for L cycles after its event starts
-    tile_latency: int = 45  # bank close to the record's fourth word at the merge
-    merge_deadline: int = 58  # first word of a crossing to the close of its merge entry
+    # clk cycles at the block's ports, as measured on the RTL, so the ingress delay cancels out
+    event_interval: int = TERMS_PER_ENGINE + 4  # L + 4 between event starts
+    start_delay: int = 2  # bank close to the start of its event
+    bank_hold: int = TERMS_PER_ENGINE + 2  # event start to the bank's release
+    tile_latency: int = TERMS_PER_ENGINE + 29  # bank close to the record's fourth word in the merge's input register
+    merge_deadline: int = TERMS_PER_ENGINE + 40  # first word of a crossing to the close of its merge entry
     top_latency: int = 11  # deadline to the fourth output word
     record_spacing: int = 8  # one record per four ranking rounds of two cycles
 

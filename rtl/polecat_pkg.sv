@@ -1,7 +1,7 @@
 package polecat_pkg;
 
   // sizing
-  localparam int NUM_ENGINES = 5;
+  localparam int NUM_ENGINES = 4;
   localparam int TERMS = 81;
   localparam int CHAINS = 27;
   localparam int TERMS_PER_ENGINE = (TERMS + NUM_ENGINES - 1) / NUM_ENGINES;
@@ -10,8 +10,9 @@ package polecat_pkg;
   localparam int TOP_CHAINS = 2;
   localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
 
-  // cycles from a crossing's first word in the ingress port register to its merge deadline
-  localparam int MERGE_DEADLINE = 58;
+  // merge deadline, counted from a crossing's first word in the ingress port register:
+  // a sector two cycles late, nine words, one idle cycle to close, and the tile's L + 29
+  localparam int MERGE_DEADLINE = TERMS_PER_ENGINE + 40;
 
   // segment word
   localparam int SEG_POSITION_LSB = 0;
@@ -104,7 +105,7 @@ package polecat_pkg;
           if (k >= 17) begin
             code = 6'd63;
           end else begin
-            code = 6'(((k - 1) << 2) | ((value >> (k - 2)) & 3));
+            code = 6'(((k - 1) << 2) | ((32'(value) >> (k - 2)) & 3));
           end
         end
       end
