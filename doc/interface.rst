@@ -416,6 +416,12 @@ Tile registers
      - read zero, writes do nothing
 
 Counters saturate at 0xFFFF and clear only at a core reset.
+``TILE_EVENTS`` counts every record sent, dropped crossings' included, at its fourth word.
+``TILE_EXTRA_SEGMENTS`` counts every segment beyond the third of its station.
+``TILE_DROPPED_CROSSINGS`` counts every drop, including one whose record was not sent.
+``TOP_FLAGGED_RECORDS`` counts every record received with a flag, whether present or late.
+``TOP_DUPLICATES`` counts each removed candidate once, even when it loses two pairs.
+A write returns zero read data, and a write to a read-only or unmapped offset does nothing and sets no error.
 A constant is applied only while the run bit is clear and the unit is idle (no admitted crossing in flight at the top, tile status busy clear).
 Otherwise the write is acknowledged, not applied, and sets bit 0 of the unit's status register.
 Unused bits read zero.

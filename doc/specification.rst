@@ -38,8 +38,37 @@ Sizes
      -
 
 ``NUM_ENGINES`` is set to the engine count whose first synthesis comes nearest 26,000 cells.
-The counts at four, five and six engines are recorded in ``runs/`` and in the sizing section below.
-The tile accepts a sector-event every L + 4 cycles, where L = ceil(81 / ``NUM_ENGINES``).
+The first synthesis of the tile gave these counts (SS corner, 926 ps, before the scan swap).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Event interval (cycles)
+   * - 4
+     - 31,339
+     - 6,871
+     - 4,866
+     - 25
+   * - 5
+     - 37,161
+     - 7,677
+     - 5,729
+     - 21
+   * - 6
+     - 42,881
+     - 8,427
+     - 6,550
+     - 18
+
+Four engines come nearest, so ``NUM_ENGINES`` is 4.
+The tile accepts a sector-event every L + 4 cycles, where L = ceil(81 / ``NUM_ENGINES``), which is 25 cycles at four engines, within the 27 cycles of a crossing.
+The planned tile size is corrected to about 31,000 cells.
+Most of the tile is the fitting datapath (about 25,000 cells at four engines), whose two-cycle multipliers take six 16 x 16 products a lane.
+The top's own logic synthesises to 16,127 cells against the planned 14,000, most of it in the duplicate filter (112 pair comparisons) and the best-eight selection.
 
 Tile
 ----
@@ -101,6 +130,13 @@ The cycle before the first cycle out of reset counts as a cycle with ``seg_valid
 A bank is occupied from the word that opens it until the last term of its event has been issued to the engines.
 At that point every value that ranking needs from the bank (middle positions, middle qualities, slot valid bits, crossing number and flags) has been copied into the ranking path.
 Banks are processed in the order they closed.
+A bank is free again on the cycle of its release, since the fitter reads it no more after that cycle.
+After a reset, the first cycle out of reset is the first cycle at which the tile's registered reset is high, and the input port registers have no reset, so a word present in that cycle continues the crossing in flight and is discarded.
+
+Only the fields that are read are stored: position and angle of every slot and quality bits 7:5 of the middle slots.
+A dropped crossing's words are discarded until its last flag, a changed crossing number or an idle cycle, even if a bank frees meanwhile.
+A dropped crossing gets its record only when no other dropped record is waiting.
+A second drop while one is waiting is only counted, because the ranking of the next fitted event must start as soon as its results are final.
 
 Chains and terms
 ~~~~~~~~~~~~~~~~
@@ -113,6 +149,7 @@ With L = ceil(81 / ``NUM_ENGINES``), engine e takes terms e L to min(e L + L, 81
 A chain whose terms fall on two engines is accumulated in two parts, and the merge adds them.
 At five engines L is 17 and chains 5, 11 and 22 are split.
 Terms of invalid chains run as bubbles, so the schedule never depends on occupancy.
+An invalid chain's result is a chi-square of 2^20 - 1, no pass, momentum 0 and charge 0.
 Four cycles of bank switch and schedule restart follow the L busy cycles, so the tile accepts one event every L + 4 cycles (21 at five engines).
 
 Momentum
@@ -197,7 +234,41 @@ Values below 4 keep their value.
 For a value whose highest set bit is k (2 to 16) the code is 4 (k - 1) plus bits k-1:k-2 of the value.
 Values of 2^17 and above give 63.
 
-Records leave the tile in the order their crossings started, one word as each ranking round ends.
+Records leave the tile in the order their crossings started, one word as each ranking round ends, so the four words of a record are two cycles apart.
+A dropped crossing's record carries the dropped flag alone.
+
+Tile timing
+~~~~~~~~~~~
+
+Cycles below count rising edges of ``clk`` at the tile's ports, with L = ceil(81 / ``NUM_ENGINES``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Cycles
+     - At four engines
+   * - bank close (closing word or first idle cycle at the port) to event start
+     - 2
+     - 2
+   * - event start to bank release
+     - L + 2
+     - 23
+   * - event start to the last result
+     - L + 13
+     - 34
+   * - event start to the next event start, at the least
+     - L + 4
+     - 25
+   * - bank close to the record's fourth word at the output port
+     - L + 25
+     - 46
+   * - first of nine words to the record's fourth word
+     - L + 33
+     - 54
+   * - configuration request to ``cfg_ack``
+     - 3
+     - 3
 
 Top
 ---
@@ -232,6 +303,7 @@ Admission
 
 The run bit is applied at the ingress to whole crossings, identically for all sectors.
 When the first word of a new crossing number arrives on any sector, the ingress records whether the run bit is set, and every sector's words of that crossing are forwarded to the tiles or discarded together.
+A number that matches neither the current nor the previous crossing is new, and when two new numbers arrive on one cycle the lowest sector's number is taken.
 So clearing the run bit never cuts a crossing, and every crossing already admitted is processed and sent.
 A crossing whose first word reaches the block ports after ``reg_ack`` has risen for the write that sets the run bit is admitted.
 While stopped, no words reach the tiles and no candidate words are sent.
@@ -245,7 +317,13 @@ Merge
 ~~~~~
 
 Each admitted crossing opens an entry in the merge when its first word reaches the ingress.
-The entry closes at a fixed deadline, ``MERGE_DEADLINE`` cycles after that first word, which is when the last legal record can arrive (the latest sector two cycles behind, nine words, one idle cycle to close the bank and the tile's fixed latency).
+The entry closes at a fixed deadline, ``MERGE_DEADLINE`` = L + 40 cycles after the edge that takes that first word into the ingress port register.
+This is when the last record can arrive from a sector that starts two cycles late, sends nine words and loses its last flag, so its bank closes on the idle cycle after them.
+At the deadline edge the merge's input register can still take a record's fourth word, and that record is present.
+Entries open at least nine cycles apart, and a crossing admitted sooner, or while every entry is busy, opens none: its records count late and nothing is sent for it.
+A record must be exactly four words ending with ``cand_last`` to count present.
+A record still arriving at the deadline is absent there and late when its fourth word arrives.
+A crossing whose tiles are all absent is still sent, as four zero words.
 A tile whose record is not complete by then is marked absent and its words are ignored.
 A record that arrives for a crossing that is not open is dropped and counted in ``TOP_LATE_RECORDS``.
 So one late tile never shifts the following crossings.
@@ -257,6 +335,7 @@ The candidate with the larger chi-square code is dropped, and on equal codes the
 All pairs are judged together on the lists as received, and a candidate that loses any pair is dropped.
 Each tile's list is then compacted, keeping its order, and the best eight of the eight sorted lists are taken by chi-square code, ties going to the lower tile number and then to the earlier list place.
 
+The fourth output word leaves 11 cycles after the deadline (duplicates 2 cycles, one pick of the best eight a cycle, output register), so the latency from a crossing's first segment word to its last candidate word is L + 51 cycles, 72 at four engines.
 The merge sends four 64-bit words on consecutive cycles, best candidates first, two a word with the better in the low half, and flags the fourth with ``cand_last``.
 Places after the last candidate are zero words.
 The sector field of each candidate is 8 times the chip number plus the tile number.
@@ -311,9 +390,9 @@ Budgets
      - Split
    * - latency
      - 72 cycles, first segment word in to last candidate word out
-     - nine words 8, sector skew 2, ingress 3, store 2, first sagitta 3, schedule 17, engine pipeline 9, merge 1, ranking 8, tile output 1, top transport 1, duplicates and compaction 3, best eight 3, framing 4, output register 1: 66, leaving 6
+     - nine words 8, sector skew 2, idle close 1, ingress 3, tile port 1, store 1, fitting L + 13 (34), copy 1, ranking 8, tile output 1, merge input 1, duplicates 2, best eight and framing 8, output register 1: L + 51, which is 72 at four engines
    * - throughput
-     - one sector-event every L + 4 cycles (21 at five engines)
+     - one sector-event every L + 4 cycles (25 at four engines)
      - against 27 cycles a crossing
    * - clock insertion
      - 595 ps from the block pin, 350 ps from a tile pin

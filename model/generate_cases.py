@@ -403,7 +403,7 @@ def errors_case():
     for sector in (4, 5):
         case.send(base + 6, sector, 0x104, EMPTY)
     case.notes[0x103] = "tile 4 closed by the next crossing number, tile 5 followed without a gap"
-    case.notes[0x104] = "sent by sectors 4 and 5 only, whose records come after the deadline"
+    case.notes[0x104] = "sent by sectors 4 and 5 only, six cycles after 0x103, so it opens no merge entry and its records count late"
 
     base = 7 * CROSSING_CYCLES
     for fragment in range(3):
@@ -421,10 +421,10 @@ def errors_case():
     normal(11, 0x107)
 
     intended = {
-        model.TOP_CROSSINGS: 8,
+        model.TOP_CROSSINGS: 7,
         model.TOP_LATE_RECORDS: 4,
-        model.TOP_ABSENT_RECORDS: 8,
-        model.TOP_FLAGGED_RECORDS: 4,
+        model.TOP_ABSENT_RECORDS: 0,
+        model.TOP_FLAGGED_RECORDS: 5,
     }
     intended[model.tile_address(2, model.TILE_EXTRA_SEGMENTS)] = 1
     intended[model.tile_address(3, model.TILE_EXTRA_SEGMENTS)] = 2

@@ -607,11 +607,28 @@ class BlockResult:
         return [(entry.number, entry.merge.words) for entry in self.entries]
 
 
+MERGE_ENTRIES = max(3, (TERMS_PER_ENGINE + 40 + TERMS_PER_ENGINE + 4) // (TERMS_PER_ENGINE + 4))
+ENTRY_SPACING = 9
+
+
 def open_entries(words, timing):
+    # a crossing that starts within ENTRY_SPACING cycles of the last entry, or while
+    # every entry is busy, opens none, and its records count late
     entries = []
+    tried = []
+    last_opened = None
     for cycle, _, number, _ in sorted(words, key=lambda item: (item[0], item[1])):
         if any(entry.number == number and entry.deadline >= cycle for entry in entries):
             continue
+        if any(item_number == number and item_cycle + timing.merge_deadline >= cycle for item_number, item_cycle in tried):
+            continue
+        tried.append((number, cycle))
+        busy = sum(1 for entry in entries if entry.deadline + 1 >= cycle)
+        if last_opened is not None and cycle - last_opened < ENTRY_SPACING:
+            continue
+        if busy >= MERGE_ENTRIES:
+            continue
+        last_opened = cycle
         entries.append(Entry(number=number, opened=cycle, deadline=cycle + timing.merge_deadline))
     return entries
 
@@ -634,14 +651,15 @@ def run_block(writes, words, timing=TIMING, shared=shares_slot):
                 (item for item in entries if item.number == crossing.number and item.opened <= time <= item.deadline),
                 None,
             )
+            # every record received is counted flagged, whether stored or late
+            if crossing.record[0] & FLAG_MASK:
+                flagged += 1
             if entry is None:
                 late.append((tile, crossing))
                 continue
             if entry.records[tile] is not None:
                 raise ValueError(f"tile {tile} sent two records for open crossing {crossing.number:03x}")
             entry.records[tile] = crossing.record
-            if crossing.record[0] & FLAG_MASK:
-                flagged += 1
 
     absent = 0
     duplicates = 0
