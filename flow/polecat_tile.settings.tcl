@@ -1,0 +1,75 @@
+# outline
+set site asap7sc7p5t
+set utilisation 0.57
+set aspect_ratio 1.5
+set core_margin 1.08
+
+# pins, each edge listed from its west or south end
+set pin_edges {
+  bottom {seg_valid seg_crossing* seg_data*}
+  top {cand_valid cand_last cand_crossing* cand_data*}
+  right {cfg_req cfg_write cfg_addr* cfg_wdata* scan_in* scan_out* clk rst_n scan_en scan_mode cfg_run cfg_ack cfg_rdata*}
+}
+set pin_layer(bottom) M5
+set pin_layer(top) M5
+set pin_layer(right) M4
+set pin_corner_space 2.0
+
+# routing
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set pin_layers {M4 M5 M6}
+set supply_pin_layer M6
+
+# power grid. the tile may drop only 0.4% of the supply, and the length of
+# rail to the next M5 strap sets most of the drop, so the M5 straps stand at
+# a third of the kit's usual pitch. each VDD and VSS pair then blocks 7 of
+# the 37 M5 tracks of a pitch, and global routing still finds every layer
+# under a third used.
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 1.8
+set m5_strap_offset 0.3
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.4
+set m6_strap_offset 0.513
+
+# taps and end caps
+set tap_cell TAPCELL_ASAP7_75t_R
+set endcap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.68
+set place_seed 1
+
+# scan
+set scan_chains 4
+set scan_clock clk
+set scan_column_width 4.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+# clock tree, with the budgets of the tile in ps
+set clock_port clk
+set clock_insertion_limit 350
+set clock_skew_limit 80
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 60
+# repair behind the tree, times in ps. Hold is kept 15 ps clear, because a
+# tile timed flat with the top reads 4 to 6 ps worse than alone and routing
+# takes a few more. Slew and load keep 10% of their limits in hand, since
+# the nets of the scan enable are held constant and no timed path guards them.
+set setup_margin 10
+set hold_margin 15
+set slew_margin_pct 10
+set cap_margin_pct 10
+# detailed routing
+set route_seed 1
+# fill in each threshold flavour, for the implant rows. no decap, whose M1
+# could break spacing to wires already routed
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# share of cells in SLVT, in percent
+set slvt_limit_pct 28

@@ -1,0 +1,25 @@
+set input $::env(BUILD_DIR)/clock_tree.odb
+set corners {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+puts [format "before repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# repair at SS and FF on the built tree
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+puts [format "after repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+  [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+write_db $build/post_cts.odb
+write_def $build/post_cts.def

@@ -1,0 +1,14 @@
+foreach file [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) $::env(IMAGE_DEF)] {
+  if {![file readable $file]} {
+    error "layout image: cannot read $file"
+  }
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+save_image -width 800 $::env(IMAGE_PNG)
+if {![file exists $::env(IMAGE_PNG)]} {
+  error "layout image: no picture was written"
+}
