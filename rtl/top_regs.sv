@@ -164,9 +164,10 @@ module top_regs
     end
   end
 
+  // a write returns zero read data
   always_ff @(posedge clk) begin
     if (req) begin
-      rdata <= read_value;
+      rdata <= write ? 32'd0 : read_value;
     end
   end
 
