@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/top_settings.tcl",

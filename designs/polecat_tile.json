@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=reg_reset"
     ],
-    "instance": "dut.u_tile_0"
+    "instance": "dut.u_tile_0",
+    "timescale": "1ns/1ps"
   },
   "flow": {
     "config": "flow/polecat_tile.settings.tcl",
