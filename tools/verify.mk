@@ -1,0 +1,55 @@
+SIM_SEED ?= 1
+EQUIVALENCE_BUDGET_S ?= 1800
+
+# $(call simulate4,top,files,log,argument file)
+define simulate4
+	@mkdir -p $(dir $(3))
+	poppy sim --threads $(THREADS) --top $(1) --seed $(SIM_SEED) $(2) $(if $(4),-f $(4)) > $(3) 2>&1 \
+	  || { tail -20 $(3); exit 1; }
+endef
+
+# netlists with the kit's cell models, their timing checks and delays left out
+# $(call simulate_cells,top,files,log,argument file)
+define simulate_cells
+	@mkdir -p $(dir $(3))
+	poppy sim -nospecify --threads $(THREADS) --top $(1) --seed $(SIM_SEED) $(2) $(if $(4),-f $(4)) \
+	  > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# the RTL as one flat module of word-level cells, against which a netlist is proved
+# $(call reference,top,output,files,ports taken off)
+define reference
+	@mkdir -p $(dir $(2))
+	gatesyn ref --top $(1) $(addprefix --lib ,$(LIB_FILES)) -y rtl +libext+.sv --ignore-assertions \
+	  $(addprefix --remove-port ,$(4)) --threads $(THREADS) --findings $(2).findings -o $(2) $(3) \
+	  > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+endef
+
+# $(call equivalence_job,job file,top,clocks,held inputs)
+define equivalence_job
+	@echo "job $(1)"
+	@libs=$$(printf "'%s', " $(LIB_FILES)); \
+	sed -e "s|@TOP@|$(2)|" -e "s|@LIBERTY@|$${libs%, }|" -e "s|@CLOCKS@|$(3)|" -e "s|@CONSTANTS@|$(4)|" \
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" tools/equivalence/job.yaml > $(1)
+	@! grep -n "@[A-Z]*@" $(1)
+endef
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so the folder must be a resolved path with the inputs in in/.
+# Exit 0 alone is a proof, since 2 (no answer) can hide a real difference.
+# $(call prove_equal,folder,log)
+define prove_equal
+	@echo "cd $(1) && eqcheck --config job.yaml > $(2)"
+	@cd $(1) || exit 1; eqcheck --config job.yaml > $(2) 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then grep -h "diagnosis:" $(2) | head -12; fi; \
+	  grep -h "Verdict:" $(2); \
+	  case $$status in \
+	    0) grep -q "Verdict: EQUIVALENT" $(2) || { echo "equivalence: FAIL, exit 0 without a proof"; exit 1; } ;; \
+	    1) echo "equivalence: FAIL, the designs differ"; exit 1 ;; \
+	    2) echo "equivalence: FAIL, no answer"; exit 1 ;; \
+	    3) echo "equivalence: FAIL, the netlist was refused"; exit 1 ;; \
+	    4) echo "equivalence: FAIL, the job, a library or the reference was refused"; exit 1 ;; \
+	    *) tail -20 $(2); echo "equivalence: FAIL, the checker could not run (exit $$status)"; exit 1 ;; \
+	  esac
+	@echo "equivalence: PASS"
+endef
