@@ -1,0 +1,100 @@
+# Included by the Makefile, whose BUILD, TILE, TOP, RTL and stamp it uses.
+include tools/verify.mk
+
+.PHONY: netlist-tile equivalence-tile early-tile early-top reset-check scan-check-tile ci-checks
+
+CHECKS := $(BUILD)/checks
+
+# netlist of the placed tile, whole and without its scan outputs
+netlist-tile: $(TILE)/netlist/placed.v $(TILE)/netlist/functional.v
+
+$(TILE)/stamps/netlist: $(TILE)/placed.odb scripts/write_netlist.tcl FORCE
+	$(stamp)
+$(TILE)/netlist/placed.v: export CHECK_DB := $(TILE)/placed.odb
+$(TILE)/netlist/placed.v: export NETLIST := $(TILE)/netlist/placed.v
+$(TILE)/netlist/placed.v: export FUNCTIONAL_NETLIST := $(TILE)/netlist/functional.v
+$(TILE)/netlist/placed.v: $(TILE)/stamps/netlist
+	@mkdir -p $(@D)
+	$(call layout,polecat_tile,scripts/write_netlist.tcl,$(TILE)/logs/write_netlist.log)
+$(TILE)/netlist/functional.v: $(TILE)/netlist/placed.v
+	@test -s $@
+
+# chains traced through the placed netlist, checked against the stitching's report
+$(TILE)/stamps/scan_chains: $(TILE)/placed.odb scripts/scan_chains.tcl flow/polecat_tile.settings.tcl FORCE
+	$(stamp)
+$(TILE)/netlist/scan_chains.txt: export CHECK_DB := $(TILE)/placed.odb
+$(TILE)/netlist/scan_chains.txt: export CHECK_REPORT := $(TILE)/netlist/scan_chains.txt
+$(TILE)/netlist/scan_chains.txt: $(TILE)/stamps/scan_chains
+	@mkdir -p $(@D)
+	$(call layout,polecat_tile,scripts/scan_chains.tcl,$(TILE)/logs/scan_chains.log)
+	@tail -1 $(TILE)/logs/scan_chains.log
+
+# equivalence of the placed tile with its RTL, in functional mode
+tile_folder = $(or $(realpath $(TILE)),$(error no folder $(TILE)))
+equivalence-tile: $(TILE)/netlist/functional.v tools/equivalence/job.yaml
+	rm -rf $(tile_folder)/equivalence
+	@mkdir -p $(tile_folder)/equivalence/in
+	cp $(TILE)/netlist/functional.v $(tile_folder)/equivalence/in/netlist.v
+	$(call reference,polecat_tile,$(tile_folder)/equivalence/in/reference.v,rtl/polecat_pkg.sv rtl/polecat_tile.sv,scan_out)
+	$(call equivalence_job,$(tile_folder)/equivalence/job.yaml,polecat_tile,'clk',scan_en: 0)
+	$(call prove_equal,$(tile_folder)/equivalence,check.log)
+
+# early sign-off of the constraints, the tile on its placed DEF, the top on its netlist
+early-tile: $(TILE)/placed.odb scripts/early_verdict.py
+	@test -s $(TILE)/placed.def || { echo "early-tile: no $(TILE)/placed.def"; exit 1; }
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/polecat_tile.toml --early $(TILE)/placed.def --out $(BUILD)/signoff/early_tile \
+	  > $(BUILD)/signoff/early_tile.log 2>&1 || { tail -30 $(BUILD)/signoff/early_tile.log; exit 1; }
+	@cat $(BUILD)/signoff/early_tile.log
+	python3 scripts/early_verdict.py $(BUILD)/signoff/early_tile/report.json $(BUILD)/signoff/early_tile.log
+
+early-top: $(TOP)/synth/polecat_mtp.v scripts/early_verdict.py
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/polecat_mtp.toml --early $(TOP)/synth/polecat_mtp.v --out $(BUILD)/signoff/early_top \
+	  > $(BUILD)/signoff/early_top.log 2>&1 || { tail -30 $(BUILD)/signoff/early_top.log; exit 1; }
+	@cat $(BUILD)/signoff/early_top.log
+	python3 scripts/early_verdict.py $(BUILD)/signoff/early_top/report.json $(BUILD)/signoff/early_top.log
+
+# four-state run of the top's RTL from an unknown state through both resets
+RESET_CHECK_RTL ?= rtl/polecat_pkg.sv $(filter-out rtl/polecat_pkg.sv,$(RTL))
+reset-check:
+	$(call simulate4,reset_check_tb,$(RESET_CHECK_RTL) tb/models/icg_cell.sv tb/reset_check_tb.sv,$(CHECKS)/reset_check.log)
+	@grep -h "^reset check:\|^RESET CHECK" $(CHECKS)/reset_check.log
+	@grep -qx "RESET CHECK PASS" $(CHECKS)/reset_check.log \
+	  || { echo "reset-check: no pass line in $(CHECKS)/reset_check.log"; exit 1; }
+
+# Shift through every chain of the placed tile. The kit models its RVT cells
+# alone, so copies renamed to the LVT and SLVT suffixes stand in for those
+# flavours, which have the same functions. The primitives stay in the RVT files.
+SCAN_CHECK_NETLIST ?= $(TILE)/netlist/placed.v
+KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+scan-check-tile: $(SCAN_CHECK_NETLIST) $(TILE)/netlist/scan_chains.txt
+	@test -n "$(KIT_MODELS)" || { echo "scan-check-tile: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(CHECKS)/cell_models
+	@mkdir -p $(CHECKS)/cell_models
+	for model in $(KIT_MODELS); do \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(CHECKS)/cell_models/$$(basename $$model .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+	awk '$$1 == "chain" && $$3 == "length" && $$5 == "inversions" && NF == 6 { \
+	  printf "+chain%d_length=%d\n+chain%d_inversions=%d\n", $$2, $$4, $$2, $$6; next } { exit 1 }' \
+	  $(TILE)/netlist/scan_chains.txt > $(CHECKS)/scan_chains.args \
+	  || { echo "scan-check-tile: unread line in $(TILE)/netlist/scan_chains.txt"; exit 1; }
+	$(call simulate_cells,scan_shift_tb,rtl/polecat_pkg.sv $(KIT_MODELS) $(CHECKS)/cell_models/*.v \
+	  $(SCAN_CHECK_NETLIST) tb/scan_shift_tb.sv,$(CHECKS)/scan_check_tile.log,$(CHECKS)/scan_chains.args)
+	@grep -h "^scan check:\|^SCAN CHECK" $(CHECKS)/scan_check_tile.log
+	@grep -qx "SCAN CHECK PASS" $(CHECKS)/scan_check_tile.log \
+	  || { echo "scan-check-tile: no pass line in $(CHECKS)/scan_check_tile.log"; exit 1; }
+
+# every check in turn, each run whatever the others gave
+CI_CHECKS := equivalence-tile early-tile early-top reset-check scan-check-tile
+ci-checks:
+	@failed=""; \
+	for check in $(CI_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: $(CI_CHECKS)"

@@ -1,0 +1,38 @@
+set design $::env(CHECK_DB)
+if {![file readable $design]} {
+  error "netlist: cannot read $design"
+}
+read_db $design
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} {
+  error "netlist: $design holds no design"
+}
+
+# taps and other cells without a timing model have no function
+set physical [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set cell [sta::find_liberty_cell $master]
+  if {$cell eq "NULL" || $cell eq ""} {
+    dict set physical $master 1
+  }
+}
+set physical [dict keys $physical]
+puts "netlist: left out [join $physical {, }]"
+write_verilog -remove_cells $physical $::env(NETLIST)
+
+# functional copy, with the scan outputs taken off, because the RTL ties them low
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[string match "scan_out\\\[*\\\]" [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+    incr removed
+  }
+}
+if {!$removed} {
+  error "netlist: $design has no scan outputs"
+}
+write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
