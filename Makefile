@@ -238,7 +238,9 @@ $(TILE)/reports/cells.txt: $(TILE)/stamps/cells
 # pictures of the placed and the routed tile, drawn by openroad from the DEF
 images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png
 $(TILE)/reports/placed.png: export IMAGE_DEF := $(TILE)/placed.def
+$(TILE)/reports/placed.png: export IMAGE_WIRES := false
 $(TILE)/reports/routed.png: export IMAGE_DEF := $(TILE)/final.def
+$(TILE)/reports/routed.png: export IMAGE_WIRES := true
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
 $(TILE)/reports/placed.png: $(TILE)/placed.odb scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl

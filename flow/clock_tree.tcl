@@ -4,9 +4,9 @@ source flow/open.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# The platform prices clock wire at 51 ohm/um, near M3's, while the tree's
-# trunks run on M5 at 19 ohm/um. The stock value would make the builder buffer
-# the tree deeper than the wires need.
+# the platform prices clock wire at 51 ohm/um, near M3's, while the trunks
+# run on M5 at 19 ohm/um. the stock value would have the builder buffer the
+# tree deeper than its wires need.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 

@@ -48,6 +48,7 @@ set place_seed 1
 # scan
 set scan_chains 4
 set scan_clock clk
+set scan_enable scan_en
 set scan_column_width 4.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 # clock tree, with the budgets of the tile in ps
@@ -58,10 +59,9 @@ set clock_wire_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 60
-# repair behind the tree, times in ps. Hold is kept 15 ps clear, because a
+# repair behind the tree, times in ps. hold is kept 15 ps clear, because a
 # tile timed flat with the top reads 4 to 6 ps worse than alone and routing
-# takes a few more. Slew and load keep 10% of their limits in hand, since
-# the nets of the scan enable are held constant and no timed path guards them.
+# takes a few more. slew and load keep 10% of their limits in hand.
 set setup_margin 10
 set hold_margin 15
 set slew_margin_pct 10

@@ -13,6 +13,15 @@ puts [format "before repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# the functional constraints hold the scan enable at 0, so the timer sees no
+# slew on its tree and setup repair shrinks it (an INVx1 came to drive 11
+# inverters, 323 ps at SS against a limit of 320). the tree is repaired last,
+# with the constant lifted.
+unset_case_analysis [get_ports $scan_enable]
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+set_case_analysis 0 [get_ports $scan_enable]
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

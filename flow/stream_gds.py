@@ -10,8 +10,6 @@ platform = os.environ["PLATFORM_DIR"]
 lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split()
 cell_gds = os.environ["CELL_GDS"].split()
 
-# KLayout ends with 0 on sys.exit with a message, so faults raise instead
-
 # the platform's layer map, with the LEFs given in full, since the
 # technology file names them relative to the DEF's folder
 technology = pya.Technology()
@@ -20,6 +18,8 @@ options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
+# faults raise an error, because KLayout ends with 0 on sys.exit with a
+# message
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
@@ -52,5 +52,9 @@ orphans = [cell.name for cell in stream.top_cells() if cell.name != top_name]
 if orphans:
     raise RuntimeError(f"stream: {len(orphans)} cells are outside {top_name}, such as {orphans[0]}")
 
-stream.write(out_file)
+# no time stamps, so the same DEF always gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+stream.write(out_file, save)
 print(f"stream: {out_file}, {sum(1 for _ in stream.each_cell())} cells")

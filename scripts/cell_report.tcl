@@ -10,8 +10,8 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
-# logic cells by threshold flavour; fill and taps apart, taps counted in
-# the utilisation
+# logic cells by threshold flavour, fill and taps apart. taps count in the
+# utilisation, as in sign-off.
 set cells 0
 set taps 0
 set fill 0

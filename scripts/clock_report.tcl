@@ -22,8 +22,8 @@ proc miss {text} {
   tell "miss: $text"
 }
 
-# Arrivals are the late rising edges at the flip-flops' clock pins, OCV
-# derate included, counted from the clk pin. Clock gates are no sinks.
+# arrivals are the late rising edges at the flip-flops' clock pins, OCV
+# derate included, counted from the clock pin. clock gates are no sinks.
 set source [get_property [get_ports $clock_port] arrival_max_rise]
 if {$source eq "" || $source eq "INF" || $source eq "-INF"} {
   error "clock report: no arrival at the $clock_port port"

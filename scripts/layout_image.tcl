@@ -8,7 +8,11 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
-save_image -width 800 $::env(IMAGE_PNG)
+
+# cells, and signal wires if asked, without the grid and the fill
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option [list {Shape Types/Routing/*} $::env(IMAGE_WIRES)] $::env(IMAGE_PNG)
 if {![file exists $::env(IMAGE_PNG)]} {
   error "layout image: no picture was written"
 }
