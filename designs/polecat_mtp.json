@@ -71,7 +71,9 @@
       "+test=directed",
       "+test=registers",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=stop",
+      "+test=datapath"
     ],
     "timescale": "1ns/1ps"
   },

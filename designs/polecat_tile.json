@@ -59,7 +59,9 @@
       "+test=directed",
       "+test=registers",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=stop",
+      "+test=datapath"
     ],
     "instance": "dut.u_tile_0",
     "timescale": "1ns/1ps"

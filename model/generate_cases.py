@@ -35,6 +35,9 @@ class Case:
     full_counters: bool = False
     intended: dict = field(default_factory=dict)
     visible: list = field(default_factory=list)
+    timing_exact: bool = False
+    admitted: set = None
+    layouts: dict = field(default_factory=dict)
 
     def send(self, cycle, sector, number, data):
         for offset, word in enumerate(data):
@@ -45,6 +48,13 @@ class Case:
 
     def sorted_words(self):
         return sorted(self.words, key=lambda item: (item[0], item[1]))
+
+    def model_words(self):
+        # crossings that the run bit lets in
+        words = self.sorted_words()
+        if self.admitted is None:
+            return words
+        return [item for item in words if item[2] in self.admitted]
 
 
 # register writes
@@ -420,19 +430,36 @@ def errors_case():
     normal(10, 0x106)
     normal(11, 0x107)
 
+    # every tile loses a last flag four times, closed by the next number and by an idle cycle in
+    # each of its banks, since the crossing between the two pairs of pairs moves the bank order on
+    pairs = ((13, 0x108, 0), (16, 0x10A, 1), (21, 0x10D, 0), (24, 0x10F, 1))
+    for index, number, parity in pairs:
+        base = index * CROSSING_CYCLES
+        for sector in range(SECTORS):
+            items = short_sector(rng, config)
+            case.send(base, sector, number, encode_items(items, last="none"))
+            gap = 0 if (sector + parity) % 2 else 1
+            case.send(base + len(items) + gap, sector, number + 1, EMPTY)
+        case.notes[number] = f"no last flag, closed by {number + 1:03X} in {('odd', 'even')[parity]} tiles and by an idle cycle in the others"
+    normal(19, 0x10C)
+
+    base = 27 * CROSSING_CYCLES
+    for sector in range(SECTORS):
+        items, _ = fourth_segment_sector(rng, config, (3, 3, 3), (sector % model.STATIONS,))
+        case.send(base, sector, 0x111, encode_items(items))
+    case.notes[0x111] = "a fourth segment in every tile"
+
     intended = {
-        model.TOP_CROSSINGS: 7,
-        model.TOP_LATE_RECORDS: 4,
+        model.TOP_CROSSINGS: 13,
+        model.TOP_LATE_RECORDS: 36,
         model.TOP_ABSENT_RECORDS: 0,
-        model.TOP_FLAGGED_RECORDS: 5,
+        model.TOP_FLAGGED_RECORDS: 45,
     }
-    intended[model.tile_address(2, model.TILE_EXTRA_SEGMENTS)] = 1
-    intended[model.tile_address(3, model.TILE_EXTRA_SEGMENTS)] = 2
-    intended[model.tile_address(1, model.TILE_NO_LAST)] = 1
-    intended[model.tile_address(4, model.TILE_NO_LAST)] = 1
-    intended[model.tile_address(6, model.TILE_DROPPED_CROSSINGS)] = 1
     for tile in range(SECTORS):
-        intended[model.tile_address(tile, model.TILE_EVENTS)] = {4: 8, 5: 8, 6: 9}.get(tile, 7)
+        intended[model.tile_address(tile, model.TILE_EVENTS)] = {4: 8, 5: 8, 6: 9}.get(tile, 7) + 10
+        intended[model.tile_address(tile, model.TILE_NO_LAST)] = {1: 5, 4: 5}.get(tile, 4)
+        intended[model.tile_address(tile, model.TILE_EXTRA_SEGMENTS)] = {2: 2, 3: 3}.get(tile, 1)
+    intended[model.tile_address(6, model.TILE_DROPPED_CROSSINGS)] = 1
     case.intended = intended
     return case
 
@@ -801,6 +828,487 @@ def check_directed(case):
             assert variant_words(entry.records, top, kind) != entry.merge.words, f"{number:03x}: {kind} not seen"
 
 
+# rate cases below the event interval
+
+RATE_REPEATS = 2
+RATE_SPACINGS_BELOW = 2
+
+
+def rate_tight_cases():
+    # the rate case's crossings twice over at each spacing under L + 4, where the expected
+    # losses follow the tile's exact timing
+    base = rate_case()
+    words = base.sorted_words()
+    first = {}
+    for cycle, _, number, _ in words:
+        first.setdefault(number, cycle)
+    order = list(first)
+    cases = []
+    for below in range(1, RATE_SPACINGS_BELOW + 1):
+        spacing = model.TIMING.event_interval - below
+        case = Case(f"rate_{spacing}", timing_exact=True)
+        case.writes = base.writes
+        for index in range(RATE_REPEATS * len(order)):
+            original = order[index % len(order)]
+            number = 0x400 + 0x40 * (below - 1) + index
+            for cycle, sector, crossing, data in words:
+                if crossing == original:
+                    case.words.append((index * spacing + cycle - first[original], sector, number, data))
+        cases.append(case)
+    return cases
+
+
+def check_drops(case, block):
+    # every tile drops a crossing, and a dropped record reaches its merge entry in time
+    for tile, result in enumerate(block.tiles):
+        dropped = [crossing for crossing in result.crossings if crossing.dropped]
+        assert dropped, f"{case.name}: tile {tile} drops no crossing"
+        present = [
+            crossing
+            for crossing in dropped
+            if any(entry.records[tile] is crossing.record for entry in block.entries)
+        ]
+        assert present, f"{case.name}: no dropped record of tile {tile} is present at its deadline"
+
+
+# stop in mid-crossing, then a restart with new constants
+
+STOP_TARGET = 6
+
+
+def stop_case():
+    rng = random.Random(20250909)
+    case = Case("stop")
+    case.writes = top_writes(chip_number=2) + tile_writes(**PHYSICS)
+    config = case.configuration().tiles[0]
+    cycle = 0
+    for index in range(STOP_TARGET + 5):
+        number = 0x600 + index
+        for sector, data in enumerate(physics_crossing(rng, config, 0.1)):
+            case.send(cycle, sector, number, data)
+        cycle += 9 if index == STOP_TARGET else CROSSING_CYCLES
+    target = 0x600 + STOP_TARGET
+    case.admitted = set(range(0x600, target + 1))
+    case.notes[target] = "the run bit is cleared while these words arrive"
+    return case
+
+
+def restart_case():
+    rng = random.Random(20251010)
+    case = Case("restart")
+    case.writes = top_writes(chip_number=1, position_window=5, momentum_window=6)
+    case.writes += tile_writes(
+        cut=0x00240, fraction=0x7000, slope_scale=0x3400, momentum_scale=0x4800, curvature=(0x1000, -0x0300, -0x0C00)
+    )
+    case.writes += tile_writes(cut=0x00110, tile=3)
+    case.writes += [
+        (model.broadcast_address(model.TILE_TABLE + 16 + bin_value), 0x0240 + 0x30 * bin_value) for bin_value in range(16)
+    ]
+    config = case.configuration().tiles[0]
+    for index in range(10):
+        for sector, data in enumerate(physics_crossing(rng, config, 0.1)):
+            case.send(index * CROSSING_CYCLES, sector, 0x680 + index, data)
+    return case
+
+
+# datapath cases, built until every tile reaches its goals at the outputs
+
+def layout_slots(items):
+    stations = [[] for _ in range(model.STATIONS)]
+    for station, segment in items:
+        stations[station].append(segment)
+    return [segments[: model.SLOTS] for segments in stations]
+
+
+def words_of(results, slots):
+    words = []
+    for winner in model.rank(results):
+        if winner is None:
+            words.append(0)
+        else:
+            middle = slots[1][model.chain_slots(winner.chain)[1]]
+            words.append(model.candidate_word(winner, middle))
+    return words
+
+
+def changes_output(records, top, tile, record, reference):
+    trial = list(records)
+    trial[tile] = record
+    return model.merge(trial, top).words != reference
+
+
+def with_weight(config, entry, value):
+    table = list(config.table)
+    table[entry] = value
+    return replace(config, table=table)
+
+
+def with_curvature(config, station, value):
+    curvature = list(config.curvature)
+    curvature[station] = value
+    return replace(config, curvature=curvature)
+
+
+def refit(config, chain, slots):
+    picks = model.chain_slots(chain)
+    return model.fit_chain(config, chain, *(slots[station][picks[station]] for station in range(model.STATIONS)))
+
+
+def crossing_records(configuration, layout):
+    records = []
+    for tile in range(SECTORS):
+        if tile in layout:
+            records.append(model.tile_record(configuration.tiles[tile], layout_slots(layout[tile])))
+        else:
+            records.append([0] * model.RECORD_WORDS)
+    return records
+
+
+def crossing_data(layout):
+    return {tile: encode_items(layout[tile]) if tile in layout else list(EMPTY) for tile in range(SECTORS)}
+
+
+def shown_rounds(merged, tile, record):
+    # rounds of a tile whose words all reach the output
+    rounds = [place for place, word in enumerate(record) if word & model.VALID_BIT]
+    shown = {place for _, selected_tile, place, _ in merged.selected if selected_tile == tile}
+    return len(rounds) if set(rounds) <= shown and not merged.removed else 0
+
+
+# every entry of every tile's table
+
+# an entry that is cleared, that follows the last write's data (the run bit) or that keeps its reset value
+TABLE_PROBES = (0, 1, model.TileConfig().table[0])
+
+# an entry that never took its reset value
+DEFAULT_PROBES = (0, 0xFFFF)
+
+
+def table_weight(station, bin_value):
+    return 0x0480 + 0x005B * (16 * station + bin_value)
+
+
+def table_goals(configuration, top, layout, records, reference, probes):
+    found = set()
+    for tile, items in layout.items():
+        config = configuration.tiles[tile]
+        slots = layout_slots(items)
+        bins = {result.bin for result in model.fit_event(config, slots) if result.valid}
+        for bin_value in bins:
+            for station in range(model.STATIONS):
+                entry = 16 * station + bin_value
+                others = [probe for probe in probes if probe != config.table[entry]]
+                trials = (model.tile_record(with_weight(config, entry, probe), slots) for probe in others)
+                if all(changes_output(records, top, tile, record, reference) for record in trials):
+                    found.add((tile, entry))
+    return found
+
+
+def bin_muon(rng, config, bin_value, share):
+    # residuals that give each station an equal part of the wanted chi-square
+    for _ in range(1000):
+        code = rng.randrange(16 * bin_value, 16 * bin_value + 16)
+        choices = magnitudes(config.momentum_scale, code)
+        if not choices:
+            continue
+        bend = rng.choice((-1, 1)) * rng.choice(choices)
+        positions = place_muon(config, rng.randint(-28000, 28000), bend, rng.randint(-9000, 9000))
+        if positions is None:
+            continue
+        term_value = share * config.cut / model.STATIONS
+        residuals = []
+        for station in range(model.STATIONS):
+            squared = term_value * 4096 / config.weight(station, bin_value)
+            residuals.append(rng.choice((-1, 1)) * int(math.sqrt(squared * 16384)))
+        segments = muon_segments(config, positions, residuals, random_qualities(rng))
+        if segments is None:
+            continue
+        result = model.fit_chain(config, 0, *segments)
+        if result.passed and result.bin == bin_value:
+            return segments
+    raise AssertionError(f"no muon in momentum bin {bin_value}")
+
+
+def apart(rng, tiles, count):
+    # tiles that share no boundary, so no candidate of one can be a duplicate of another's
+    for _ in range(1000):
+        chosen = rng.sample(tiles, count)
+        if all(abs(a - b) > 1 for a in chosen for b in chosen if a != b):
+            return chosen
+    return rng.sample(tiles, count)
+
+
+def reach_table(case, rng, probes, shares, first_number):
+    # crossings until every entry of every tile's table reaches the outputs
+    configuration = case.configuration()
+    config = configuration.tiles[0]
+    missing = {(tile, entry) for tile in range(SECTORS) for entry in range(48)}
+    for _ in range(120):
+        if not missing:
+            break
+        need = [sum(1 for item in missing if item[0] == tile) for tile in range(SECTORS)]
+        ranked = sorted(range(SECTORS), key=lambda tile: -need[tile])
+        tiles = apart(rng, ranked[:4], 2)
+        layout = {}
+        for tile in tiles:
+            bins = sorted({entry % 16 for item_tile, entry in missing if item_tile == tile}) or list(range(16))
+            wanted = rng.sample(bins, min(3, len(bins)))
+            muons = [bin_muon(rng, config, bin_value, rng.uniform(*shares)) for bin_value in wanted]
+            layout[tile] = full_sector(rng, config, muons)
+        records = crossing_records(configuration, layout)
+        reference = model.merge(records, configuration.top).words
+        found = table_goals(configuration, configuration.top, layout, records, reference, probes)
+        if not found & missing:
+            continue
+        missing -= found
+        number = first_number + len(case.layouts)
+        case.layouts[number] = layout
+        for sector, data in crossing_data(layout).items():
+            case.send(len(case.layouts) * CROSSING_CYCLES - CROSSING_CYCLES, sector, number, data)
+    assert not missing, f"{case.name}: {len(missing)} entries never reach the outputs"
+    return case
+
+
+def table_case():
+    case = Case("table")
+    case.writes = top_writes(position_window=0, momentum_window=0)
+    case.writes += tile_writes(cut=0x01000, fraction=0x7400, slope_scale=0x3000, momentum_scale=0x5000,
+                               curvature=(0x1400, -0x0200, -0x0E00))
+    case.writes += table_writes(table_weight)
+    return reach_table(case, random.Random(20251111), TABLE_PROBES, (0.35, 0.8), 0x200)
+
+
+def defaults_case():
+    # no register writes, so every constant and table entry keeps its reset value
+    return reach_table(Case("defaults"), random.Random(20251313), DEFAULT_PROBES, (0.15, 0.5), 0x280)
+
+
+def check_table(case, block, probes):
+    configuration = case.configuration()
+    found = set()
+    for entry in block.entries:
+        records = [record if record is not None else [0] * model.RECORD_WORDS for record in entry.records]
+        found |= table_goals(configuration, configuration.top, case.layouts[entry.number], records, entry.merge.words, probes)
+    assert len(found) == SECTORS * 48, f"{case.name}: {SECTORS * 48 - len(found)} entries never reach the outputs"
+
+
+# saturated sums, every chi-square code range, and a high pass rate
+
+CODE_RANGES = {k: (1 << k, (1 << k) + min(1 << k, 1 << 17) - 1) for k in range(2, 20)}
+
+
+def saturation_weight(station, bin_value):
+    if bin_value < 8:
+        return 0x0400 + 0x0080 * bin_value + 0x0100 * station
+    return 0xF000 + 0x0100 * (bin_value - 8) + 0x0200 * station
+
+
+def group_mates(chain):
+    return [chain - chain % 3 + outer for outer in range(3) if chain - chain % 3 + outer != chain]
+
+
+def saturation_wanted():
+    # the ranking codes each inner slot's best chain apart, and each chain has its own pass logic
+    wanted = set()
+    for tile in range(SECTORS):
+        wanted |= {(tile, "code", k, inner) for k in CODE_RANGES for inner in range(model.SLOTS)}
+        wanted |= {(tile, "overflow", chain) for chain in range(model.CHAINS)}
+        wanted |= {(tile, "rank", chain) for chain in range(model.CHAINS)}
+        wanted |= {(tile, "term", chain, station) for chain in range(model.CHAINS) for station in range(model.STATIONS)}
+    return wanted
+
+
+def sticky_overflow(result):
+    # the first two terms overflow and the outer one adds nothing, so only the sticky bit fails the chain
+    return result.valid and result.terms[0] + result.terms[1] > model.CHI2_MAX and result.terms[2] == 0
+
+
+def ranking_goals(results, rounds):
+    # a chain out of the race while a chain of its inner and middle group with a larger
+    # chi-square is still in it, in a round whose word reaches the output
+    chi2 = [result.chi2 for result in results]
+    alive = {result.chain for result in results if result.valid and result.passed}
+    found = set()
+    for _ in range(rounds):
+        for chain in range(model.CHAINS):
+            if chain not in alive and any(mate in alive and chi2[chain] < chi2[mate] for mate in group_mates(chain)):
+                found.add(chain)
+        best = min(alive, key=lambda chain: (chi2[chain], chain))
+        alive = {chain for chain in alive if not model.shares_slot(chain, best)}
+    return found
+
+
+def saturation_goals(configuration, top, layout, records, merged, wanted):
+    found = set()
+    for tile, items in layout.items():
+        config = configuration.tiles[tile]
+        slots = layout_slots(items)
+        results = model.fit_event(config, slots)
+        rounds = shown_rounds(merged, tile, records[tile])
+        for winner in model.rank(results)[:rounds]:
+            for k, (low, high) in CODE_RANGES.items():
+                if low <= winner.chi2 <= high:
+                    found.add((tile, "code", k, winner.chain // 9))
+        for result in results:
+            if (tile, "overflow", result.chain) in wanted and sticky_overflow(result):
+                ignored = list(results)
+                ignored[result.chain] = replace(result, passed=True)
+                if changes_output(records, top, tile, words_of(ignored, slots), merged.words):
+                    found.add((tile, "overflow", result.chain))
+        if rounds:
+            found |= {(tile, "rank", chain) for chain in ranking_goals(results, rounds)}
+        for chain in range(model.CHAINS):
+            if not results[chain].valid:
+                continue
+            for station in range(model.STATIONS):
+                if (tile, "term", chain, station) not in wanted:
+                    continue
+                for value in (0, config.curvature[(station + 1) % model.STATIONS]):
+                    trial = list(results)
+                    trial[chain] = refit(with_curvature(config, station, value), chain, slots)
+                    if trial[chain] != results[chain] and changes_output(records, top, tile, words_of(trial, slots), merged.words):
+                        found.add((tile, "term", chain, station))
+                        break
+    return found
+
+
+def tuned_chain(rng, config, bin_value, low, high, outer_residual=True):
+    # scale one residual direction until the chain's chi-square lies in [low, high]
+    for _ in range(400):
+        code = rng.randrange(16 * bin_value, 16 * bin_value + 16)
+        choices = magnitudes(config.momentum_scale, code)
+        if not choices:
+            continue
+        bend = rng.choice((-1, 1)) * rng.choice(choices)
+        positions = place_muon(config, rng.randint(-28000, 28000), bend, rng.randint(-3000, 3000))
+        if positions is None:
+            continue
+        direction = [rng.uniform(0.3, 1.0) * rng.choice((-1, 1)) for _ in range(model.STATIONS)]
+        if not outer_residual:
+            direction[2] = 0.0
+        qualities = random_qualities(rng)
+
+        def attempt(scale):
+            segments = muon_segments(config, positions, [int(scale * part) for part in direction], qualities)
+            if segments is None:
+                return None, None
+            result = model.fit_chain(config, 0, *segments)
+            total = sum(result.terms)
+            return total, segments
+
+        below, above = 0.0, 65536.0
+        for _ in range(50):
+            middle = (below + above) / 2
+            total, _ = attempt(middle)
+            if total is None or total >= low:
+                above = middle
+            else:
+                below = middle
+        total, segments = attempt(above)
+        if total is not None and low <= total <= high:
+            return segments
+    return None
+
+
+def single_chain(rng, config, k, inner):
+    # a tuned chain in the given inner slot, behind inner segments whose chains score worse
+    low, high = CODE_RANGES[k]
+    muon = tuned_chain(rng, config, rng.randrange(8, 16) if k >= 13 else rng.randrange(8), low, high)
+    if muon is None:
+        return []
+    slope = model.chord_slope(muon[0].position, muon[2].position, config.slope_scale)
+    bend = model.sagitta(muon[0].position, muon[1].position, muon[2].position, config.fraction)
+    predicted = model.predicted_angle(slope, config.curvature[0], bend)
+    worst = -32768 if predicted >= 0 else 32767
+    fillers = [Segment(muon[0].position, worst, rng.randint(0, 255)) for _ in range(inner)]
+    return [(0, segment) for segment in fillers] + [(station, muon[station]) for station in range(model.STATIONS)]
+
+
+def overflow_sector(rng, config):
+    # every chain's first two terms overflow and its outer term is zero, so all 27 fail on the sticky bit alone
+    for _ in range(1000):
+        bin_value = rng.randrange(8, 16)
+        choices = magnitudes(config.momentum_scale, rng.randrange(16 * bin_value, 16 * bin_value + 16))
+        if not choices:
+            continue
+        positions = place_muon(config, rng.randint(-28000, 28000), rng.choice((-1, 1)) * rng.choice(choices), rng.randint(-3000, 3000))
+        if positions is None:
+            continue
+        stations = []
+        for station in range(model.STATIONS):
+            segments = []
+            for _ in range(model.SLOTS):
+                residual = 0 if station == 2 else rng.choice((-1, 1)) * rng.randint(26000, 32767)
+                segment = muon_segments(config, positions, [residual] * model.STATIONS, random_qualities(rng))
+                if segment is not None:
+                    segments.append(segment[station])
+            stations.append(segments)
+        if all(len(segments) == model.SLOTS for segments in stations):
+            results = model.fit_event(config, stations)
+            if all(sticky_overflow(result) for result in results):
+                return interleave(rng, stations)
+    raise AssertionError("no sector whose chains all overflow")
+
+
+def saturation_case():
+    rng = random.Random(20251212)
+    case = Case("saturation")
+    case.writes = top_writes(position_window=0, momentum_window=0)
+    case.writes += tile_writes(cut=0xFFFFF, fraction=0x6000, slope_scale=0x2800, momentum_scale=0x2000,
+                               curvature=(0x2400, -0x1C00, 0x1400))
+    case.writes += table_writes(saturation_weight)
+    configuration = case.configuration()
+    config = configuration.tiles[0]
+    wanted = saturation_wanted()
+
+    def missing(tile, kind):
+        return sorted(goal[2:] for goal in wanted if goal[0] == tile and goal[1] == kind)
+
+    layouts = [{tile: overflow_sector(rng, config) for tile in range(SECTORS)}]
+    for index in range(600):
+        if not wanted and not layouts:
+            break
+        if not layouts:
+            if any(missing(tile, "rank") or missing(tile, "term") for tile in range(SECTORS)) and index % 2:
+                # two tiles of noise segments, where nearly every chain passes
+                need = [len(missing(tile, "rank")) + len(missing(tile, "term")) for tile in range(SECTORS)]
+                ranked = sorted(range(SECTORS), key=lambda tile: -need[tile])
+                layout = {}
+                for tile in apart(rng, ranked[:4], 2):
+                    layout[tile] = interleave(rng, [noise_segments(rng, model.SLOTS) for _ in range(model.STATIONS)])
+            else:
+                # one tuned chain a tile, each a candidate of its own
+                layout = {}
+                for tile in range(SECTORS):
+                    codes = missing(tile, "code")
+                    if codes:
+                        k, inner = rng.choice(codes)
+                        layout[tile] = single_chain(rng, config, k, inner)
+            layouts.append(layout)
+        layout = layouts.pop(0)
+        records = crossing_records(configuration, layout)
+        merged = model.merge(records, configuration.top)
+        found = saturation_goals(configuration, configuration.top, layout, records, merged, wanted)
+        if not found & wanted:
+            continue
+        wanted -= found
+        number = 0x300 + len(case.layouts)
+        case.layouts[number] = layout
+        for sector, data in crossing_data(layout).items():
+            case.send(len(case.layouts) * CROSSING_CYCLES - CROSSING_CYCLES, sector, number, data)
+    assert not wanted, f"saturation: {len(wanted)} goals never reached, such as {sorted(wanted)[:6]}"
+    return case
+
+
+def check_saturation(case, block):
+    configuration = case.configuration()
+    wanted = saturation_wanted()
+    for entry in block.entries:
+        records = [record if record is not None else [0] * model.RECORD_WORDS for record in entry.records]
+        wanted -= saturation_goals(configuration, configuration.top, case.layouts[entry.number], records, entry.merge, wanted)
+    assert not wanted, f"saturation: goals never reached: {sorted(wanted)[:10]}"
+
+
 # checks on every case
 
 def memoized(function):
@@ -865,7 +1373,7 @@ def same_result(a, b):
 
 def check_timing(case, reference):
     for timing in TIMING_GRID:
-        result = model.run_block(case.writes, case.sorted_words(), timing)
+        result = model.run_block(case.writes, case.model_words(), timing)
         assert same_result(reference, result), f"{case.name}: result depends on the timing model {timing}"
 
 
@@ -874,7 +1382,7 @@ def latency_range(case, reference):
     good = []
     for latency in range(30, 61):
         try:
-            result = model.run_block(case.writes, case.sorted_words(), replace(model.TIMING, tile_latency=latency))
+            result = model.run_block(case.writes, case.model_words(), replace(model.TIMING, tile_latency=latency))
         except ValueError:
             continue
         if same_result(reference, result):
@@ -943,8 +1451,9 @@ def summary(case, block, latencies):
 
 
 def main():
-    makers = (workload_case, rate_case, sparse_case, errors_case, sectors_case, directed_case, traffic_case)
-    cases = [make() for make in makers]
+    makers = (workload_case, rate_case, sparse_case, errors_case, sectors_case, directed_case, traffic_case,
+              stop_case, restart_case, defaults_case, table_case, saturation_case)
+    cases = [make() for make in makers] + rate_tight_cases()
     CASES.mkdir(parents=True, exist_ok=True)
     names = {case.name for case in cases}
     for path in CASES.iterdir():
@@ -954,12 +1463,21 @@ def main():
     for case in cases:
         check_words(case)
         check_numbers_in_order(case)
-        block = model.run_block(case.writes, case.sorted_words())
+        block = model.run_block(case.writes, case.model_words())
         check_intended(case, block)
         check_visible(case, block)
         if case.name == "directed":
             check_directed(case)
-        check_timing(case, block)
+        if case.name == "table":
+            check_table(case, block, TABLE_PROBES)
+        if case.name == "defaults":
+            check_table(case, block, DEFAULT_PROBES)
+        if case.name == "saturation":
+            check_saturation(case, block)
+        if case.timing_exact:
+            check_drops(case, block)
+        else:
+            check_timing(case, block)
         write_case(case, block)
         print(summary(case, block, latency_range(case, block)))
 

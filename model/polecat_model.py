@@ -11,11 +11,17 @@ class Timing:
     # clk cycles at the block's ports, as measured on the RTL, so the ingress delay cancels out
     event_interval: int = TERMS_PER_ENGINE + 4  # L + 4 between event starts
     start_delay: int = 2  # bank close to the start of its event
-    bank_hold: int = TERMS_PER_ENGINE + 2  # event start to the bank's release
-    tile_latency: int = TERMS_PER_ENGINE + 29  # bank close to the record's fourth word in the merge's input register
+    # the release comes L + 2 edges after the event start, and a crossing whose first word
+    # reaches the store in that cycle already finds the bank free
+    bank_hold: int = TERMS_PER_ENGINE + 1
+    # L + 24 from the close at the tile's ports to its output register, three ingress cycles
+    # ahead and one into the merge
+    tile_latency: int = TERMS_PER_ENGINE + 28
     merge_deadline: int = TERMS_PER_ENGINE + 40  # first word of a crossing to the close of its merge entry
     top_latency: int = 11  # deadline to the fourth output word
     record_spacing: int = 8  # one record per four ranking rounds of two cycles
+    # a dropped record waits for the ranking before it to end, which it sees a cycle late
+    dropped_spacing: int = 9
 
 
 TIMING = Timing()
@@ -447,6 +453,10 @@ class Tile:
             crossing.dropped = True
             crossing.flags = FLAG_DROPPED
             self.result.dropped += 1
+            # a second drop while a dropped record waits gets no record, at a cycle the model does not pin down
+            waiting = [item for item in self.result.crossings if item.dropped and item.record_time > cycle]
+            if waiting:
+                raise ValueError(f"crossing {number:03x} dropped while a dropped record waits")
         self.result.crossings.append(crossing)
         self.open = crossing
 
@@ -456,7 +466,8 @@ class Tile:
         crossing.closed = cycle
         timing = self.timing
         if crossing.dropped:
-            crossing.record_time = cycle + timing.tile_latency
+            # the record follows the one of the crossing before, which is still being fitted
+            crossing.record_time = self.last_record + timing.dropped_spacing
             crossing.record = [crossing.flags] * RECORD_WORDS
         else:
             if not with_last:
@@ -472,7 +483,7 @@ class Tile:
             crossing.record_time = start + timing.tile_latency - timing.start_delay
             crossing.record = tile_record(self.config, crossing.slots, crossing.flags, self.shared)
             self.last_start = start
-        if self.last_record is not None:
+        if self.last_record is not None and not crossing.dropped:
             crossing.record_time = max(crossing.record_time, self.last_record + timing.record_spacing)
         self.last_record = crossing.record_time
         self.result.events += 1

@@ -332,6 +332,22 @@ def test_crossing_starting_with_both_banks_occupied_is_dropped():
     )
 
 
+def test_bank_is_free_again_in_its_release_cycle():
+    release = model.TIMING.start_delay + model.TIMING.bank_hold
+    for start, dropped in ((release - 1, True), (release, False)):
+        stream = [(0, 0x040, word(3, last=True)), (1, 0x041, word(3, last=True)), (start, 0x042, word(3, last=True))]
+        tile = model.run_tile(TileConfig(), stream)
+        assert tile.crossings[2].dropped == dropped
+
+
+def test_dropped_record_follows_the_record_before_it():
+    stream = [(0, 0x050, word(3, last=True)), (1, 0x051, word(3, last=True)), (3, 0x052, word(3, last=True))]
+    tile = model.run_tile(TileConfig(), stream)
+    before, dropped = tile.crossings[1:]
+    assert dropped.dropped
+    assert dropped.record_time == before.record_time + model.TIMING.dropped_spacing
+
+
 # duplicates and merge
 
 def records(*lists):

@@ -13,6 +13,8 @@ module polecat_mtp_tb;
   localparam int ACCESS_TIMEOUT = 400;
   localparam int DRAIN_TIMEOUT = 400;
   localparam int QUIET_CYCLES = 100;
+  localparam int STOP_LEAD = 12;
+  localparam int STATUS_POLLS = 8;
   localparam string CASE_DIR = "tests/cases/";
 
   typedef struct packed {
@@ -28,8 +30,6 @@ module polecat_mtp_tb;
   typedef struct {
     logic [11:0] crossing;
     logic [3:0][63:0] words;
-    bit loss_allowed;
-    int block;
   } record_t;
 
   // clocks
@@ -133,7 +133,6 @@ module polecat_mtp_tb;
   int error_count = 0;
   int records_checked = 0;
   longint max_latency = -1;
-  int block_losses[int];
 
   function automatic void fail(string message);
     error_count++;
@@ -531,8 +530,6 @@ module polecat_mtp_tb;
         void'($sscanf(fields[index + 1], "%h", word));
         record.words[index] = word;
       end
-      record.loss_allowed = 1'b0;
-      record.block = 0;
       case_records.push_back(record);
     end
   endtask
@@ -552,27 +549,44 @@ module polecat_mtp_tb;
     end
   endtask
 
+  // counts of the cases already played since the last reset
+  longint counter_base[int];
+
+  function automatic bit is_counter(logic [15:0] address);
+    logic [3:0] region = address[15:12];
+    logic [11:0] offset = address[11:0];
+    return (region == REGION_TOP && offset >= TOP_CROSSINGS && offset <= TOP_FLAGGED_RECORDS)
+        || (region >= 4'd1 && region <= 4'd8 && offset >= TILE_EVENTS && offset <= TILE_EXTRA_SEGMENTS);
+  endfunction
+
+  function automatic longint expected_count(register_entry_t entry, int repeats);
+    longint expected = entry.data;
+    if (is_counter(entry.address)) begin
+      expected = expected * repeats;
+      if (counter_base.exists(int'(entry.address))) begin
+        expected = expected + counter_base[int'(entry.address)];
+      end
+      if (expected > 64'hFFFF) begin
+        expected = 64'hFFFF;
+      end
+    end
+    return expected;
+  endfunction
+
   // a case repeated n times counts every event n times
   task automatic check_counters(input int repeats);
-    logic [3:0] region;
-    logic [11:0] offset;
-    longint expected;
-    bit counter;
     foreach (case_counters[i]) begin
-      region = case_counters[i].address[15:12];
-      offset = case_counters[i].address[11:0];
-      counter = (region == REGION_TOP && offset >= TOP_CROSSINGS && offset <= TOP_FLAGGED_RECORDS)
-             || (region >= 4'd1 && region <= 4'd8 && offset >= TILE_EVENTS && offset <= TILE_EXTRA_SEGMENTS);
-      expected = case_counters[i].data;
-      if (counter) begin
-        expected = expected * repeats;
-        if (expected > 64'hFFFF) begin
-          expected = 64'hFFFF;
-        end
-      end
-      check_register(case_counters[i].address, 32'(expected));
+      check_register(case_counters[i].address, 32'(expected_count(case_counters[i], repeats)));
     end
   endtask
+
+  function automatic void commit_counters(int repeats);
+    foreach (case_counters[i]) begin
+      if (is_counter(case_counters[i].address)) begin
+        counter_base[int'(case_counters[i].address)] = expected_count(case_counters[i], repeats);
+      end
+    end
+  endfunction
 
   // segment stimulus, keyed by cycle * 8 + sector
   segment_t stimulus[longint];
@@ -658,6 +672,7 @@ module polecat_mtp_tb;
 
   // expected records
   record_t expected_records[$];
+  longint sent_edge[int];
 
   task automatic expect_case_records();
     foreach (case_records[i]) begin
@@ -666,18 +681,13 @@ module polecat_mtp_tb;
   endtask
 
   function automatic void miss_record(record_t entry, string reason);
-    if (entry.loss_allowed) begin
-      block_losses[entry.block]++;
-    end else begin
-      fail($sformatf("crossing %03h %s", entry.crossing, reason));
-    end
+    fail($sformatf("crossing %03h %s", entry.crossing, reason));
   endfunction
 
   function automatic void take_record(logic [11:0] crossing, logic [3:0][63:0] words, longint launch_edge);
     int index = -1;
     record_t entry;
     longint latency;
-    bit lost = 1'b0;
     foreach (expected_records[i]) begin
       if (index < 0 && expected_records[i].crossing == crossing) begin
         index = i;
@@ -692,12 +702,10 @@ module polecat_mtp_tb;
     end
     entry = expected_records.pop_front();
     records_checked++;
+    sent_edge[int'(crossing)] = launch_edge;
     for (int word = 0; word < 4; word++) begin
       if (words[word] !== entry.words[word]) begin
-        lost = 1'b1;
-        if (!entry.loss_allowed) begin
-          fail($sformatf("crossing %03h word %0d: expected %016h, seen %016h", crossing, word, entry.words[word], words[word]));
-        end
+        fail($sformatf("crossing %03h word %0d: expected %016h, seen %016h", crossing, word, entry.words[word], words[word]));
       end
     end
     if (!crossing_start.exists(int'(crossing))) begin
@@ -709,14 +717,8 @@ module polecat_mtp_tb;
         max_latency = latency;
       end
       if (latency > LATENCY_LIMIT) begin
-        lost = 1'b1;
-        if (!entry.loss_allowed) begin
-          fail($sformatf("crossing %03h took %0d cycles, above %0d", crossing, latency, LATENCY_LIMIT));
-        end
+        fail($sformatf("crossing %03h took %0d cycles, above %0d", crossing, latency, LATENCY_LIMIT));
       end
-    end
-    if (lost && entry.loss_allowed) begin
-      block_losses[entry.block]++;
     end
   endfunction
 
@@ -783,6 +785,7 @@ module polecat_mtp_tb;
     reg_rst_n = 1'b1;
     repeat (3) @(posedge reg_clk);
     model_reset();
+    counter_base.delete();
     expected_records.delete();
     crossing_start.delete();
   endtask
@@ -826,10 +829,8 @@ module polecat_mtp_tb;
   endfunction
 
   // runs
-  task automatic run_case(input string name);
+  task automatic play_case(input string name);
     int first_record = records_checked;
-    load_case(name);
-    apply_config();
     expect_case_records();
     stimulus = case_segments;
     crossing_start.delete();
@@ -837,7 +838,14 @@ module polecat_mtp_tb;
     drain();
     stop_run();
     check_counters(1);
+    commit_counters(1);
     $display("case %s: %0d records checked, largest latency %0d cycles", name, records_checked - first_record, max_latency);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    apply_config();
+    play_case(name);
   endtask
 
   task automatic run_workload();
@@ -864,18 +872,20 @@ module polecat_mtp_tb;
     int order[$];
     longint first_cycle[int];
     record_t by_crossing[int];
+    register_entry_t rate_case_counters[$];
     int number;
     int repeats;
+    int block_repeats;
     int count;
     int spacing;
-    int block = 0;
     int figure = -1;
     bit lossless;
     longint cycle;
     int original;
     logic [11:0] next_number = 12'h100;
-    logic [31:0] start_count[4];
+    logic [31:0] last_count[4];
     logic [31:0] end_count[4];
+    logic [31:0] sent[4];
     record_t entry;
     logic [15:0] rate_counters[4];
 
@@ -887,6 +897,7 @@ module polecat_mtp_tb;
     reset_block();
     load_case("rate");
     apply_config();
+    rate_case_counters = case_counters;
 
     // crossings of the case in the order they start
     foreach (case_segments[key]) begin
@@ -909,62 +920,64 @@ module polecat_mtp_tb;
       end
     end
     repeats = (RATE_CROSSINGS + order.size() - 1) / order.size();
-    count = repeats * order.size();
+    foreach (last_count[i]) begin
+      last_count[i] = 32'h0;
+    end
 
     for (spacing = EVENT_INTERVAL + RATE_SPACING_ABOVE; spacing >= EVENT_INTERVAL - RATE_SPACING_BELOW; spacing--) begin
-      // the block's crossings, renumbered and set at the spacing
       stimulus.delete();
       crossing_start.delete();
-      block_losses[block] = 0;
-      for (int index = 0; index < count; index++) begin
-        original = order[index % order.size()];
-        foreach (case_segments[key]) begin
-          if (int'(case_segments[key].crossing) == original) begin
-            cycle = longint'(index) * spacing + key / NUM_TILES - first_cycle[original];
-            if (stimulus.exists(cycle * NUM_TILES + key % NUM_TILES)) begin
-              abort($sformatf("rate case: crossings overlap on one sector at a spacing of %0d cycles", spacing));
+      if (spacing >= EVENT_INTERVAL) begin
+        // the case's crossings, renumbered and set at the spacing
+        block_repeats = repeats;
+        count = repeats * order.size();
+        case_counters = rate_case_counters;
+        for (int index = 0; index < count; index++) begin
+          original = order[index % order.size()];
+          foreach (case_segments[key]) begin
+            if (int'(case_segments[key].crossing) == original) begin
+              cycle = longint'(index) * spacing + key / NUM_TILES - first_cycle[original];
+              if (stimulus.exists(cycle * NUM_TILES + key % NUM_TILES)) begin
+                abort($sformatf("rate case: crossings overlap on one sector at a spacing of %0d cycles", spacing));
+              end
+              stimulus[cycle * NUM_TILES + key % NUM_TILES] = '{next_number, case_segments[key].data};
             end
-            stimulus[cycle * NUM_TILES + key % NUM_TILES] = '{next_number, case_segments[key].data};
           end
+          entry = by_crossing[original];
+          entry.crossing = next_number;
+          expected_records.push_back(entry);
+          next_number = next_number + 12'h1;
         end
-        entry = by_crossing[original];
-        entry.crossing = next_number;
-        entry.loss_allowed = spacing < EVENT_INTERVAL;
-        entry.block = block;
-        expected_records.push_back(entry);
-        next_number = next_number + 12'h1;
+      end else begin
+        // closer than the tile's interval, the case gives every loss that the tile's timing causes
+        load_case($sformatf("rate_%0d", spacing));
+        block_repeats = 1;
+        count = case_records.size();
+        expect_case_records();
+        stimulus = case_segments;
       end
 
-      foreach (rate_counters[i]) begin
-        read_register(rate_counters[i], start_count[i]);
-      end
       start_with_stimulus();
       drain();
       stop_run();
       foreach (rate_counters[i]) begin
         read_register(rate_counters[i], end_count[i]);
+        sent[i] = end_count[i] - last_count[i];
       end
-      if (block == 0) begin
-        check_counters(repeats);
+      if (spacing == EVENT_INTERVAL + RATE_SPACING_ABOVE || spacing < EVENT_INTERVAL) begin
+        check_counters(block_repeats);
       end
+      commit_counters(block_repeats);
+      last_count = end_count;
 
-      lossless = block_losses[block] == 0
-              && end_count[0] - start_count[0] == 32'(count)
-              && end_count[1] == start_count[1]
-              && end_count[2] == start_count[2]
-              && end_count[3] == start_count[3];
-      $display("spacing %0d cycles: %0d crossings, %0d lost, crossings %0d, late %0d, absent %0d, flagged %0d",
-               spacing, count, block_losses[block], end_count[0] - start_count[0], end_count[1] - start_count[1], end_count[2] - start_count[2], end_count[3] - start_count[3]);
+      lossless = sent[0] == 32'(count) && sent[1] == 32'h0 && sent[2] == 32'h0 && sent[3] == 32'h0;
+      $display("spacing %0d cycles: %0d crossings sent, late %0d, absent %0d, flagged %0d", spacing, sent[0], sent[1], sent[2], sent[3]);
       if (spacing >= EVENT_INTERVAL && !lossless) begin
         fail($sformatf("crossings lost at a spacing of %0d cycles", spacing));
       end
-      if (lossless && figure == spacing + 1) begin
+      if (lossless && (spacing == EVENT_INTERVAL + RATE_SPACING_ABOVE || figure == spacing + 1)) begin
         figure = spacing;
       end
-      if (lossless && block == 0) begin
-        figure = spacing;
-      end
-      block++;
     end
 
     if (figure < 0 || figure > EVENT_INTERVAL) begin
@@ -1404,6 +1417,136 @@ module polecat_mtp_tb;
     $display("reg_reset: %0d records checked, cut broadcast write landed in %0d tiles", records_checked, new_count);
   endtask
 
+  // the run bit cleared while the last admitted crossing arrives, then new constants and a restart
+  task automatic run_stop();
+    segment_t following[longint];
+    longint target_start = -1;
+    longint first_edge;
+    longint taken_edge;
+    longint issued;
+    logic [11:0] target;
+    logic [11:0] previous;
+    logic [11:0] next;
+    longint next_start = -1;
+    logic [31:0] value;
+    longint last_key;
+
+    reset_block();
+    load_case("stop");
+    apply_config();
+    expect_case_records();
+    target = expected_records[$].crossing;
+
+    // the crossings before the target, and the target with all that follows it
+    stimulus.delete();
+    foreach (case_segments[key]) begin
+      if (target_start < 0 && case_segments[key].crossing == target) begin
+        target_start = key / NUM_TILES;
+      end
+    end
+    foreach (case_segments[key]) begin
+      if (key / NUM_TILES < target_start) begin
+        stimulus[key] = case_segments[key];
+      end else begin
+        following[key - target_start * NUM_TILES] = case_segments[key];
+      end
+    end
+    void'(stimulus.last(last_key));
+    previous = stimulus[last_key].crossing;
+    foreach (following[key]) begin
+      if (next_start < 0 && following[key].crossing != target) begin
+        next = following[key].crossing;
+        next_start = key / NUM_TILES;
+      end
+    end
+
+    crossing_start.delete();
+    sent_edge.delete();
+    fork
+      start_with_stimulus();
+      begin
+        wait (run_acknowledged);
+        repeat (20) @(negedge clk);
+        read_register({REGION_TOP, TOP_STATUS}, value);
+        if (value[2:0] !== 3'b110) begin
+          fail($sformatf("TOP_STATUS read %08h with crossings in flight, expected run and in-flight bits", value));
+        end
+      end
+    join
+
+    // the target's first word is sampled at the clk edge after the reg_clk edge that takes the
+    // stop request, so the write lands a few words into it, and its successor follows without a gap
+    while (!crossing_start.exists(int'(previous)) || clk_edges < crossing_start[int'(previous)] + STOP_LEAD) begin
+      @(negedge clk);
+    end
+    fork
+      begin
+        stop_run();
+
+        // the in-flight bit falls once the target is sent, polled from the end of the stop write
+        for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+          issued = clk_edges;
+          read_register({REGION_TOP, TOP_STATUS}, value);
+          if (value[1:0] !== 2'b00) begin
+            fail($sformatf("TOP_STATUS read %08h after the stop", value));
+          end
+          if (value[2] === 1'b1 && sent_edge.exists(int'(target)) && sent_edge[int'(target)] < issued) begin
+            fail($sformatf("TOP_STATUS in-flight bit still set after crossing %03h was sent", target));
+          end
+          if (value[2] === 1'b0 && !sent_edge.exists(int'(target))) begin
+            fail($sformatf("TOP_STATUS in-flight bit clear before crossing %03h was sent", target));
+          end
+          if (value[2] !== 1'b1) begin
+            break;
+          end
+        end
+        if (value[2] !== 1'b0) begin
+          fail("TOP_STATUS in-flight bit never fell after the stop");
+        end
+      end
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge reg_clk);
+        taken_edge = clk_edges;
+        first_edge = clk_edges + 1;
+        stimulus = following;
+        drive_stimulus();
+      end
+    join
+    drain();
+    $display("stop request taken at clk edge %0d, crossing %03h arrived on edges %0d to %0d, crossing %03h from edge %0d, sent at edge %0d",
+             taken_edge, target, first_edge, first_edge + next_start - 1, next, first_edge + next_start, sent_edge[int'(target)]);
+    check_counters(1);
+    commit_counters(1);
+
+    // new constants, applied while stopped
+    load_case("restart");
+    apply_config();
+    foreach (case_config[i]) begin
+      check_model(case_config[i].address);
+    end
+    check_model({REGION_TOP, TOP_STATUS});
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      check_model(16'(tile_key(tile, TILE_STATUS)));
+    end
+    play_case("restart");
+  endtask
+
+  // every table entry from reset and as written, and the saturated sums of every tile
+  task automatic run_datapath();
+    reset_block();
+    run_case("defaults");
+    reset_block();
+    load_case("table");
+    apply_config();
+    for (int entry = 0; entry < 48; entry++) begin
+      check_model(16'(tile_key(entry % NUM_TILES, TILE_TABLE_BASE + 12'(entry))));
+    end
+    play_case("table");
+    reset_block();
+    run_case("saturation");
+  endtask
+
   // watchdog and run selection
   real limit_ns = 400000.0;
 
@@ -1428,6 +1571,8 @@ module polecat_mtp_tb;
       "registers": run_registers();
       "core_reset": run_core_reset();
       "reg_reset": run_reg_reset();
+      "stop": run_stop();
+      "datapath": run_datapath();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     if (expected_records.size() != 0) begin
