@@ -39,7 +39,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - Writes held until the engines are between events hang the port at full occupancy, and a broadcast write can land before a crossing in one tile and after it in another.
      - serious
      - Constants are written only while stopped; a write while running is acknowledged, not applied, and sets a sticky error bit; while stopped no segments are processed and no candidates sent.
-     - bench ``registers`` (write while running, stop, reload, start, broadcast)
+     - bench ``registers`` (write while running, broadcast); bench ``stop`` (stop, reload, start)
    * - R6
      - A merge time-out counted from the first record drops a legal sector that starts later, and the late record then joins the next crossing, so the tile stays one crossing behind.
      - serious
@@ -54,7 +54,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - After a ``reg_clk`` reset alone, a late acknowledge of the cut access completes the next access, which then runs after being acknowledged.
      - serious
      - The core holds a busy level, synchronised into ``reg_clk``, from taking a request until it drops its acknowledge; the port takes no request while busy is high; the core-side read data register has no reset.
-     - bench ``reg_reset`` (reset during a slow access, new access in the first accepted cycle)
+     - bench ``reg_reset`` (reset during a slow access, new access in the first accepted cycle). The busy level itself cannot be seen at the pins: the core ends a tile access within a few ``clk`` cycles, long before the ``reg_clk`` side leaves reset, so no run fails if the port ignores it.
    * - R9
      - The engine count nearest 26,000 cells could be four, which gives 25 cycles against a throughput goal of 21.
      - serious
@@ -99,7 +99,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - Clearing the run bit in mid-crossing discards the rest of the crossing, leaves a stale open bank and cuts an output frame, and the old fragment is then fitted with new constants.
      - serious
      - The run bit is applied at the ingress to whole crossings, identically for all sectors; crossings already admitted are processed and sent; constant writes are refused until the pipeline is empty. Tiles get the run bit as ``cfg_run``.
-     - bench ``registers`` (stop in mid-crossing, then reload and start)
+     - bench ``stop`` (the run bit cleared between a crossing's first and last word, then reload and start)
    * - S3
      - A lost last flag keeps the bank open until the next crossing 27 cycles later, so its flagged record misses the deadline and the next crossings are delayed or dropped.
      - serious

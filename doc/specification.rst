@@ -235,7 +235,7 @@ For a value whose highest set bit is k (2 to 16) the code is 4 (k - 1) plus bits
 Values of 2^17 and above give 63.
 
 Records leave the tile in the order their crossings started, one word as each ranking round ends, so the four words of a record are two cycles apart.
-A dropped crossing's record carries the dropped flag alone.
+A dropped crossing's record carries the dropped flag alone, and its fourth word leaves nine cycles after the fourth word of the record before it.
 
 Tile timing
 ~~~~~~~~~~~
@@ -261,11 +261,11 @@ Cycles below count rising edges of ``clk`` at the tile's ports, with L = ceil(81
      - L + 4
      - 25
    * - bank close to the record's fourth word at the output port
-     - L + 25
-     - 46
+     - L + 24
+     - 45
    * - first of nine words to the record's fourth word
-     - L + 33
-     - 54
+     - L + 32
+     - 53
    * - configuration request to ``cfg_ack``
      - 3
      - 3
@@ -318,7 +318,7 @@ Merge
 
 Each admitted crossing opens an entry in the merge when its first word reaches the ingress.
 The entry closes at a fixed deadline, ``MERGE_DEADLINE`` = L + 40 cycles after the edge that takes that first word into the ingress port register.
-This is when the last record can arrive from a sector that starts two cycles late, sends nine words and loses its last flag, so its bank closes on the idle cycle after them.
+The last record from a sector that starts two cycles late, sends nine words and loses its last flag (so its bank closes on the idle cycle after them) reaches the merge one cycle before the deadline.
 At the deadline edge the merge's input register can still take a record's fourth word, and that record is present.
 Entries open at least nine cycles apart, and a crossing admitted sooner, or while every entry is busy, opens none: its records count late and nothing is sent for it.
 A record must be exactly four words ending with ``cand_last`` to count present.

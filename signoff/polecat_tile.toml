@@ -44,9 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# the tile's power is that of the top bench's full-occupancy run
+# the tile's power is that of the top bench's full-occupancy run, over the
+# traffic alone: the register set-up ahead of it would dilute the average
 [power]
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 [[allow]]
 what = "unread_input"

@@ -262,6 +262,8 @@ module polecat_mtp_tb;
   logic [15:0] access_address = '0;
   bit announce_ack = 1'b0;
   bit run_acknowledged = 1'b0;
+  realtime stimulus_start = 0.0;
+  realtime stimulus_end = 0.0;
   longint access_edges = 0;
   longint ack_edge = 0;
 
@@ -661,7 +663,9 @@ module polecat_mtp_tb;
       write_register({REGION_TOP, TOP_CONTROL}, 32'h1);
       begin
         wait (run_acknowledged);
+        stimulus_start = $realtime;
         drive_stimulus();
+        stimulus_end = $realtime;
       end
     join
   endtask
@@ -852,6 +856,9 @@ module polecat_mtp_tb;
     reset_block();
     run_case("workload");
     $display("FIGURE latency_cycles %0d", max_latency);
+    // power window: the full-occupancy traffic, without the register set-up before it
+    $display("FIGURE traffic_start_ns %0d", longint'(stimulus_start));
+    $display("FIGURE traffic_end_ns %0d", longint'(stimulus_end));
   endtask
 
   task automatic run_directed();
