@@ -1,7 +1,7 @@
 # Included by the Makefile, whose BUILD, TILE, TOP, RTL and stamp it uses.
 include tools/verify.mk
 
-.PHONY: netlist-tile equivalence-tile early-tile early-top reset-check scan-check-tile ci-checks
+.PHONY: netlist-tile equivalence-tile early-tile early-top reset-check scan-check-tile ci-checks ir-sum signoff
 
 CHECKS := $(BUILD)/checks
 
@@ -98,3 +98,87 @@ ci-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CI_CHECKS)"
+
+# sum of the two levels' drops per rail, from the sign-off reports
+ir-sum:
+	python3 scripts/ir_sum.py $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
+
+# every level to GDS, the sign-off command on each, then the project's own checks
+SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-top ir-sum reset-check scan-check-tile scan-check-top
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
+	echo "sign-off steps passed: $(SIGNOFF_STEPS)"
+
+.PHONY: netlist-top scan-check-top
+
+# netlists of the routed tile and the routed top, the tiles kept as instances
+netlist-top: $(TOP)/netlist/final.v $(TILE)/netlist/final.v
+
+$(TILE)/stamps/final_netlist: $(TILE)/final.odb scripts/write_netlist.tcl FORCE
+	$(stamp)
+$(TILE)/netlist/final.v: export CHECK_DB := $(TILE)/final.odb
+$(TILE)/netlist/final.v: export NETLIST := $(TILE)/netlist/final.v
+$(TILE)/netlist/final.v: $(TILE)/stamps/final_netlist
+	@mkdir -p $(@D)
+	$(call layout,polecat_tile,scripts/write_netlist.tcl,$(TILE)/logs/write_final_netlist.log)
+
+$(TOP)/stamps/netlist: $(TOP)/final.odb scripts/write_netlist.tcl FORCE
+	$(stamp)
+$(TOP)/netlist/final.v: export CHECK_DB := $(TOP)/final.odb
+$(TOP)/netlist/final.v: export NETLIST := $(TOP)/netlist/final.v
+$(TOP)/netlist/final.v: $(TOP)/stamps/netlist
+	@mkdir -p $(@D)
+	$(call layout,polecat_mtp,scripts/write_netlist.tcl,$(TOP)/logs/write_netlist.log)
+
+# chains of the routed tile, then the top's chains with each tile as a black
+# box of those lengths, each level checked against its stitching's report
+$(TILE)/stamps/final_scan_chains: $(TILE)/final.odb scripts/scan_chains.tcl FORCE
+	$(stamp)
+$(TILE)/netlist/final_scan_chains.txt: export CHECK_DB := $(TILE)/final.odb
+$(TILE)/netlist/final_scan_chains.txt: export CHECK_REPORT := $(TILE)/netlist/final_scan_chains.txt
+$(TILE)/netlist/final_scan_chains.txt: $(TILE)/stamps/final_scan_chains
+	@mkdir -p $(@D)
+	$(call layout,polecat_tile,scripts/scan_chains.tcl,$(TILE)/logs/final_scan_chains.log)
+	@tail -1 $(TILE)/logs/final_scan_chains.log
+
+$(TOP)/stamps/scan_chains: $(TOP)/final.odb $(TILE)/netlist/final_scan_chains.txt scripts/scan_chains.tcl FORCE
+	$(stamp)
+$(TOP)/netlist/scan_chains.txt: export CHECK_DB := $(TOP)/final.odb
+$(TOP)/netlist/scan_chains.txt: export CHECK_REPORT := $(TOP)/netlist/scan_chains.txt
+$(TOP)/netlist/scan_chains.txt: export TILE_CHAIN_REPORT := $(TILE)/netlist/final_scan_chains.txt
+$(TOP)/netlist/scan_chains.txt: $(TOP)/stamps/scan_chains
+	@mkdir -p $(@D)
+	$(call layout,polecat_mtp,scripts/scan_chains.tcl,$(TOP)/logs/scan_chains.log)
+	@tail -1 $(TOP)/logs/scan_chains.log
+
+# Shift through all 34 chains of the routed block, the eight tiles being
+# instances of the routed tile's netlist. The flavour copies of the cell
+# models go to a folder of their own, so both scan checks can run at once.
+SCAN_CHECK_TOP_NETLIST ?= $(TOP)/netlist/final.v
+TOP_CELL_MODELS := $(CHECKS)/top_cell_models
+scan-check-top: $(SCAN_CHECK_TOP_NETLIST) $(TILE)/netlist/final.v $(TOP)/netlist/scan_chains.txt
+	@test -n "$(KIT_MODELS)" || { echo "scan-check-top: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	rm -rf $(TOP_CELL_MODELS)
+	@mkdir -p $(TOP_CELL_MODELS)
+	for model in $(KIT_MODELS); do \
+	  for flavour in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model \
+	      > $(TOP_CELL_MODELS)/$$(basename $$model .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+	awk '$$1 == "chain" && $$3 == "length" && $$5 == "inversions" && (NF == 6 || (NF == 8 && $$7 == "through")) { \
+	  printf "+chain%d_length=%d\n+chain%d_inversions=%d\n", $$2, $$4, $$2, $$6; chains++; next } { exit 1 } \
+	  END { printf "+chains=%d\n", chains }' \
+	  $(TOP)/netlist/scan_chains.txt > $(CHECKS)/scan_chains_top.args \
+	  || { echo "scan-check-top: unread line in $(TOP)/netlist/scan_chains.txt"; exit 1; }
+	$(call simulate_cells,scan_shift_top_tb,rtl/polecat_pkg.sv $(KIT_MODELS) $(TOP_CELL_MODELS)/*.v \
+	  $(TILE)/netlist/final.v $(SCAN_CHECK_TOP_NETLIST) tb/scan_shift_top_tb.sv, \
+	  $(CHECKS)/scan_check_top.log,$(CHECKS)/scan_chains_top.args)
+	@grep -h "^scan check:\|^SCAN CHECK" $(CHECKS)/scan_check_top.log
+	@grep -qx "SCAN CHECK PASS" $(CHECKS)/scan_check_top.log \
+	  || { echo "scan-check-top: no pass line in $(CHECKS)/scan_check_top.log"; exit 1; }

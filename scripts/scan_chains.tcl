@@ -1,5 +1,3 @@
-source flow/$::env(LEVEL).settings.tcl
-
 set design $::env(CHECK_DB)
 if {![file readable $design]} {
   error "scan chains: cannot read $design"
@@ -37,8 +35,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# every scan input and the scan output reached from a net through buffers
-# and inverters, each with the count of inverters on the way
+# every scan input, tile scan input and the scan output reached from a net
+# through buffers and inverters, each with the count of inverters on the way
 proc next_stages {net scan_out} {
   set found {}
   set queue [list [list $net 0]]
@@ -56,6 +54,12 @@ proc next_stages {net scan_out} {
         continue
       }
       set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match "scan_in\\\[*\\\]" [[$iterm getMTerm] getName]]} {
+          lappend found [list tile $iterm $inversions]
+        }
+        continue
+      }
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst $inversions]
         continue
@@ -75,6 +79,13 @@ proc next_stages {net scan_out} {
   return $found
 }
 
+proc stage_name {kind object} {
+  if {$kind eq "tile"} {
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  }
+  return [$object getName]
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
@@ -85,11 +96,53 @@ if {!$scan_flops} {
   error "scan chains: $design holds no scan flip-flops"
 }
 
+set chain_count 0
+while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
+  incr chain_count
+}
+if {!$chain_count} {
+  error "scan chains: $design has no scan inputs"
+}
+
+# Tile instances are traced as black boxes, in name order, each chain with
+# the length and inversions of the tile's own trace. The block's chains
+# below their count belong to the tiles, the rest to the block itself.
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend tiles [$inst getName]
+  }
+}
+set tiles [lsort -dictionary $tiles]
+set tile_chains [dict create]
+if {[llength $tiles]} {
+  if {![info exists ::env(TILE_CHAIN_REPORT)] || ![file readable $::env(TILE_CHAIN_REPORT)]} {
+    error "scan chains: $design holds [llength $tiles] tiles, and no chain list of the tile is given"
+  }
+  set channel [open $::env(TILE_CHAIN_REPORT)]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^chain (\d+) length (\d+) inversions (\d+)$} $line -> chain length inversions]
+        || $chain != [dict size $tile_chains]} {
+      error "scan chains: unread line in $::env(TILE_CHAIN_REPORT): $line"
+    }
+    dict set tile_chains $chain [list $length $inversions]
+  }
+  close $channel
+  if {![dict size $tile_chains]} {
+    error "scan chains: $::env(TILE_CHAIN_REPORT) lists no chains"
+  }
+}
+set chains_per_tile [dict size $tile_chains]
+set tile_chain_count [expr {[llength $tiles] * $chains_per_tile}]
+if {$tile_chain_count > $chain_count} {
+  error "scan chains: $tile_chain_count tile chains for $chain_count scan inputs"
+}
+
 # each chain from its scan input to its scan output
 set on_chains [dict create]
-set lengths {}
+set lengths [dict create]
 set lines {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in "scan_in\[$chain\]"
   set scan_out "scan_out\[$chain\]"
   set bterm [$block findBTerm $scan_in]
@@ -99,12 +152,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set net [$bterm getNet]
   set length 0
   set inversions 0
+  set crossed {}
   while {1} {
     set found [next_stages $net $scan_out]
     if {[llength $found] != 1} {
       set names {}
       foreach entry $found {
-        lappend names [[lindex $entry 1] getName]
+        lappend names [stage_name {*}[lrange $entry 0 1]]
       }
       error "scan chains: chain $chain reaches [llength $found] scan inputs or outputs from net [$net getName] ([join $names {, }])"
     }
@@ -113,11 +167,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$kind eq "port"} {
       break
     }
-    set name [$object getName]
+    set name [stage_name $kind $object]
     if {[dict exists $on_chains $name]} {
       error "scan chains: $name is reached twice, on chain [dict get $on_chains $name] and on chain $chain"
     }
     dict set on_chains $name $chain
+
+    if {$kind eq "tile"} {
+      set tile [$object getInst]
+      regexp {\[(\d+)\]} [[$object getMTerm] getName] -> tile_chain
+      if {![dict exists $tile_chains $tile_chain]} {
+        error "scan chains: the tile's chain list has no chain $tile_chain, entered at $name"
+      }
+      lassign [dict get $tile_chains $tile_chain] tile_length tile_inversions
+      incr length $tile_length
+      incr inversions $tile_inversions
+      lappend crossed [list [$tile getName] $tile_chain]
+      set output [$tile findITerm "scan_out\[$tile_chain\]"]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        error "scan chains: [$tile getName] drives no net from scan_out\[$tile_chain\]"
+      }
+      set net [$output getNet]
+      continue
+    }
+
     if {[[$object findITerm SE] getNet] eq "NULL"} {
       error "scan chains: $name has no scan enable"
     }
@@ -131,28 +204,63 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr inversions
     set net [$output getNet]
   }
-  lappend lengths $length
-  lappend lines [format "chain %d length %d inversions %d" $chain $length $inversions]
+
+  if {$length < 1} {
+    error "scan chains: chain $chain holds no flip-flop"
+  }
+
+  # chain i of tile k is the block's chain k times the chains of a tile plus i,
+  # and it passes no flip-flop of the block
+  if {$chain < $tile_chain_count} {
+    set expected [list [lindex $tiles [expr {$chain / $chains_per_tile}]] [expr {$chain % $chains_per_tile}]]
+    if {[llength $crossed] != 1 || [lindex $crossed 0] ne $expected} {
+      error "scan chains: chain $chain crosses {$crossed}, not chain [lindex $expected 1] of [lindex $expected 0] alone"
+    }
+    set own [expr {$length - [lindex [dict get $tile_chains [lindex $expected 1]] 0]}]
+    if {$own != 0} {
+      error "scan chains: chain $chain passes $own flip-flops outside [lindex $expected 0]"
+    }
+    lappend lines [format "chain %d length %d inversions %d through %s" $chain $length $inversions \
+      [lindex $expected 0]]
+  } else {
+    if {[llength $crossed]} {
+      error "scan chains: the block's own chain $chain crosses {$crossed}"
+    }
+    lappend lines [format "chain %d length %d inversions %d" $chain $length $inversions]
+  }
+  dict set lengths $chain $length
 }
 
-set stitched [dict size $on_chains]
+set stitched [expr {[dict size $on_chains] - $tile_chain_count}]
 if {$stitched != $scan_flops} {
   error "scan chains: $stitched of $scan_flops scan flip-flops lie on a chain"
 }
 
-# the stitching's own report must give the same lengths
+# The stitching's own report must give the same lengths for the chains it
+# stitched, and it must name every chain of the block's own flip-flops.
 set flow_report $::env(BUILD_DIR)/reports/scan_chains.txt
+if {![file readable $flow_report]} {
+  error "scan chains: cannot read $flow_report"
+}
 set channel [open $flow_report]
-set flow_lengths {}
+set flow_lengths [dict create]
 while {[gets $channel line] >= 0} {
-  if {![regexp {^chain (\d+) length (\d+)} $line -> chain length]} {
+  if {[regexp {^chain (\d+) (?:clock \S+ )?length (\d+)\y} $line -> chain length]} {
+    dict set flow_lengths $chain $length
+  } elseif {![regexp {^tile chains \d+ repeaters$} $line]} {
     error "scan chains: unread line in $flow_report: $line"
   }
-  lappend flow_lengths $length
 }
 close $channel
-if {$flow_lengths ne $lengths} {
-  error "scan chains: lengths $lengths in the netlist, $flow_lengths in $flow_report"
+for {set chain $tile_chain_count} {$chain < $chain_count} {incr chain} {
+  if {![dict exists $flow_lengths $chain]} {
+    error "scan chains: $flow_report gives no length for chain $chain"
+  }
+}
+dict for {chain length} $flow_lengths {
+  if {![dict exists $lengths $chain] || [dict get $lengths $chain] != $length} {
+    error "scan chains: chain $chain has length [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : {none}}] in the netlist, $length in $flow_report"
+  }
 }
 
 set report [open $::env(CHECK_REPORT) w]
@@ -161,4 +269,8 @@ foreach line $lines {
   puts $report $line
 }
 close $report
-puts "scan chains: $stitched of $scan_flops scan flip-flops on $scan_chains chains"
+if {[llength $tiles]} {
+  puts "scan chains: $stitched of $scan_flops scan flip-flops on [expr {$chain_count - $tile_chain_count}] chains, $tile_chain_count chains through [llength $tiles] tiles"
+} else {
+  puts "scan chains: $stitched of $scan_flops scan flip-flops on $chain_count chains"
+}

@@ -11,13 +11,17 @@ if {$block eq "NULL"} {
   error "netlist: $design holds no design"
 }
 
-# taps and other cells without a timing model have no function
+# taps and other cells without a timing model have no function, while
+# hard macros such as the tiles keep their instances
 set physical [dict create]
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set cell [sta::find_liberty_cell $master]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell [sta::find_liberty_cell [$master getName]]
   if {$cell eq "NULL" || $cell eq ""} {
-    dict set physical $master 1
+    dict set physical [$master getName] 1
   }
 }
 set physical [dict keys $physical]
@@ -25,14 +29,16 @@ puts "netlist: left out [join $physical {, }]"
 write_verilog -remove_cells $physical $::env(NETLIST)
 
 # functional copy, with the scan outputs taken off, because the RTL ties them low
-set removed 0
-foreach bterm [$block getBTerms] {
-  if {[string match "scan_out\\\[*\\\]" [$bterm getName]]} {
-    odb::dbBTerm_destroy $bterm
-    incr removed
+if {[info exists ::env(FUNCTIONAL_NETLIST)]} {
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "scan_out\\\[*\\\]" [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+      incr removed
+    }
   }
+  if {!$removed} {
+    error "netlist: $design has no scan outputs"
+  }
+  write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
 }
-if {!$removed} {
-  error "netlist: $design has no scan outputs"
-}
-write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
