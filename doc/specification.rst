@@ -379,6 +379,58 @@ The top has two chains of its own, one on ``clk`` and one on ``reg_clk``.
 Block scan bit 4 k + i is chain i of tile k, bit 32 is the top's ``clk`` chain and bit 33 its ``reg_clk`` chain.
 Chains are stitched by location after the first global placement, and until then the RTL ties every ``scan_out`` low.
 
+Floorplan
+---------
+
+The tile's core area follows from its synthesised cell area at 57% utilisation, in a 1.5:1 rectangle wider than tall.
+At four engines the cells take 4,866 um2, so the core is 113.724 x 75.060 um and the die, with a 1.08 um margin for the pins, is 115.884 x 77.220 um.
+Segment pins sit on the south edge and candidate pins on the north edge (both on M5), and clock, reset, configuration and scan pins on the east edge (M4 and M6).
+Signals use M1 to M6, and the tile's power pins are its M6 straps.
+
+The block is a square that holds the tiles in two columns of four rows.
+Rows and columns are 10 um apart, with 10 um margins at the die edge, so the side is 4 x 77.220 + 3 x 10 + 2 x 10 = 358.88 um.
+The west column is placed R0 and the east column MY, so that every tile's east edge faces the central vertical channel, where the clock trunk, reset and configuration bus run.
+Tile k stands in the west column for k below 4, filling upwards, and in the east column for the rest, filling downwards, so neighbouring sectors stand next to each other.
+The top's own logic is a column along the east edge, one 10 um channel east of the tiles, from the south edge to the north edge: segment pins and the ingress at its south end, candidate pins and the merge at its north end, and the register port and scan pins on the east edge in its middle.
+The ``clk`` pin is on the west edge at the middle channel, the point nearest the centre of the tile array.
+Channels carry wires only; the top's cells are kept in the column.
+
+Power grid
+----------
+
+The tile grid is M1 and M2 rails under M5 and M6 straps.
+The M6 straps (0.288 um at a 5.4 um pitch) are the tile's supply pins.
+The M5 straps (0.12 um at a 1.8 um pitch) stand at a third of the kit's usual pitch, because the drop from a rail to the next M5 strap sets most of the tile's drop, and each VDD and VSS pair still leaves 30 of the 37 M5 tracks of a pitch to signals.
+
+The top carries M7 straps (0.544 um at a 10.24 um pitch) across the tiles, landing on the tiles' M6 straps, and M8 (horizontal) and M9 (vertical) straps (1.6 um at a 10 um pitch) in pairs around each bump row and column.
+The bumps form a 7 x 7 array at a 50 um pitch, VDD where the column and row numbers add to an even number, with pads taken as 16 um.
+Sign-off feeds each rail at four points on each of the two M9 straps under every pad of that rail, 392 points in all.
+The limit of 3% per rail at 1.25 times the full-occupancy power is shared as 0.5% in the tile and 2.5% in the top, which is 0.4% and 2.0% at the workload's own power.
+The workload's power is taken over its traffic alone (``traffic_start_ns`` to ``traffic_end_ns``), without the register set-up ahead of it.
+
+Clock tree
+----------
+
+The tile's tree is built from its ``clk`` pin with a bounded skew, on wires estimated at M5's resistance, and the port registers sit within a few picoseconds of the mean arrival.
+The top's tree runs from the west-edge pin along the middle channel to the central channel and reaches the eight tile pins within a fraction of a picosecond of each other.
+The top's own registers are delayed to the tiles' internal insertion, as the tiles' Liberty gives it, so block-level skew stays that of one tile plus the spread of the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - insertion from the block pin to any register
+     - 595 ps
+   * - insertion from a tile pin to the tile's registers
+     - 350 ps
+   * - top tree to the tile pins
+     - 245 ps
+   * - skew within a tile
+     - 80 ps, aiming at 60 ps
+   * - skew over the block
+     - 100 ps
+
 Budgets
 -------
 

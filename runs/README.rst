@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording.
+Slacks are at SS for setup and at the worst of SS and FF for hold; the commit names the RTL and scripts the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``sizing``
+     - ``061db96``
+     - tile at 4, 5, 6 engines
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,866 / 5,729 / 6,550
+   * - ``place_5``
+     - ``061db96``
+     - tile, five engines
+     - detailed placement
+     - +16.9
+     - 0
+     -
+     -
+     -
+     - 5,729 (synthesis)
+   * - ``place_4``
+     - ``7305cd2``
+     - tile, four engines
+     - detailed placement
+     - +9.4
+     - 0
+     -
+     -
+     -
+     - 4,866 (synthesis)
+   * - ``tile_route_1``
+     - ``1314af9``
+     - tile
+     - routed and extracted
+     - +32.5
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 5,768
+   * - ``tile_signoff_1``
+     - ``1314af9``
+     - tile
+     - whole sign-off
+     - +37.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,768
+   * - ``top_signoff_1``
+     - ``2d08a63``
+     - top
+     - whole sign-off
+     - +68.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,031 (top's own cells)
+
+Records
+-------
+
+* ``sizing.rst``: the engine count from the first synthesis.
+* ``tile_signoff_1.rst``: the tile's first whole sign-off run.
+* ``top_signoff_1.rst``: the top's first whole sign-off run.
+* ``power_window.rst``: the power workload measured over the traffic alone.
+* ``function.rst``: bench, coverage and mutant runs.
+
+``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.
