@@ -1309,6 +1309,178 @@ def check_saturation(case, block):
     assert not wanted, f"saturation: goals never reached: {sorted(wanted)[:10]}"
 
 
+# sums one step either side of the cut, clamped slopes, the reciprocal's low bit and stale slots
+
+# a slope scale near one clamps the slope of a long chord, and curvatures with a full low byte
+# use both halves of the bend product
+BOUNDARY = dict(cut=0x04000, fraction=0x8000, slope_scale=0xFFFF, momentum_scale=0x5F00,
+                curvature=(0x03FF, 0x01FF, 0x05FF))
+
+# every term equals its square, so the sum moves in steps of one
+BOUNDARY_WEIGHT = 0x1000
+
+
+def engine_chains(engine):
+    steps = model.TERMS_PER_ENGINE
+    return [chain for chain in range(model.CHAINS) if (3 * chain) // steps == engine == (3 * chain + 2) // steps]
+
+
+def exact_residuals(rng, target, sign):
+    # two large residuals and a third that makes up the exact sum
+    share = math.sqrt(target * 0.4 * 16384)
+    for _ in range(1000):
+        first, second = (int(share * rng.uniform(0.95, 1.05)) for _ in range(2))
+        rest = target - model.square(first) - model.square(second)
+        if not 0 <= rest < 4096:
+            continue
+        third = math.isqrt(rest << 14)
+        while model.square(third) < rest:
+            third += 1
+        if model.square(third) != rest:
+            continue
+        residuals = [first, second, third]
+        rng.shuffle(residuals)
+        return [sign * value for value in residuals]
+    raise AssertionError(f"no residuals summing to {target}")
+
+
+def boundary_muon(rng, config, target, clamp=0, magnitude=None):
+    # all residuals share a sign, so an error in the prediction moves every term the same way
+    for _ in range(1000):
+        if clamp:
+            span = clamp * rng.randint(33000, 60000)
+            bend = -clamp * rng.randint(200, 3000)
+        else:
+            span = rng.randint(-20000, 20000)
+            bend = rng.choice((-1, 1)) * (rng.randint(200, 3000) if magnitude is None else magnitude)
+        positions = place_muon(config, rng.randint(-5000, 5000), bend, span)
+        if positions is None:
+            continue
+        sign = -clamp if clamp else rng.choice((-1, 1))
+        segments = muon_segments(config, positions, exact_residuals(rng, target, sign), random_qualities(rng))
+        if segments is None:
+            continue
+        result = model.fit_chain(config, 0, *segments)
+        if result.chi2 != target:
+            continue
+        if clamp and result.slope != (32767 if clamp > 0 else -32768):
+            continue
+        return segments
+    raise AssertionError(f"no muon with a chi-square of {target}")
+
+
+def chain_items(config, chain, muon, counts=None):
+    # the muon in the chain's slots, behind segments whose chains all fail
+    slope = model.chord_slope(muon[0].position, muon[2].position, config.slope_scale)
+    bend = model.sagitta(muon[0].position, muon[1].position, muon[2].position, config.fraction)
+    items = []
+    for station, slot in enumerate(model.chain_slots(chain)):
+        predicted = model.predicted_angle(slope, config.curvature[station], bend)
+        worst = -32768 if predicted >= 0 else 32767
+        segments = [Segment(muon[station].position, worst, muon[station].quality) for _ in range(slot)]
+        segments.append(muon[station])
+        if counts is not None:
+            segments = segments[: counts[station]]
+        items += [(station, segment) for segment in segments]
+    return items
+
+
+def reciprocal_flipped(sagitta_value, momentum_scale):
+    magnitude = abs(sagitta_value)
+    shift = 26 - model.leading_zeros15(magnitude)
+    product = momentum_scale * (model.reciprocal(model.reciprocal_index(magnitude)) ^ 1)
+    return min(model.MOMENTUM_MAX, product >> shift)
+
+
+def low_bit_sagittas(config):
+    # sagittas whose reciprocal entry reaches momentum bit 4 through its lowest bit, which only
+    # some momentum scales allow
+    found = []
+    for magnitude in range(1, 32768):
+        true_value = model.momentum(magnitude, config.momentum_scale)
+        if true_value < model.MOMENTUM_MAX and (true_value ^ reciprocal_flipped(magnitude, config.momentum_scale)) >> 4:
+            found.append(magnitude)
+    assert found, "no sagitta shows the reciprocal's low bit"
+    return found
+
+
+def with_result(config, items, chain, **changes):
+    slots = layout_slots(items)
+    results = model.fit_event(config, slots)
+    results[chain] = replace(results[chain], **changes)
+    return words_of(results, slots)
+
+
+def boundaries_case():
+    rng = random.Random(20251414)
+    case = Case("boundaries")
+    case.writes = top_writes(position_window=0, momentum_window=0)
+    case.writes += tile_writes(**BOUNDARY)
+    case.writes += table_writes(lambda station, bin_value: BOUNDARY_WEIGHT)
+    config = case.configuration().tiles[0]
+    cut = config.cut
+    crossings = []
+    wrongs = []
+
+    def add(items, reason=None, wrong=None):
+        crossings.append(items)
+        if reason is not None:
+            wrongs.append((len(crossings) - 1, wrong, reason))
+
+    sagittas = low_bit_sagittas(config)
+    for engine in range(model.NUM_ENGINES):
+        chains = engine_chains(engine)
+        for clamp in (0, -1, 1):
+            for target in (cut, cut + 1):
+                chain = rng.choice(chains)
+                items = chain_items(config, chain, boundary_muon(rng, config, target, clamp))
+                results = model.fit_event(config, layout_slots(items))
+                passing = [result.chain for result in results if result.valid and result.passed]
+                assert passing == ([chain] if target == cut else []), f"boundaries: chain {chain} is not alone"
+                other = target + 1 if target == cut else target - 1
+                wrong = with_result(config, items, chain, chi2=other, passed=other <= cut)
+                add(items, f"chain {chain} of engine {engine} one step from the cut", wrong)
+        chain = rng.choice(chains)
+        muon = boundary_muon(rng, config, cut // 2, magnitude=rng.choice(sagittas))
+        items = chain_items(config, chain, muon)
+        bend = model.sagitta(muon[0].position, muon[1].position, muon[2].position, config.fraction)
+        wrong = with_result(config, items, chain, momentum=reciprocal_flipped(bend, config.momentum_scale))
+        add(items, f"the reciprocal's low bit in engine {engine}", wrong)
+
+    # a slot left empty after a crossing that filled it in the same bank, which is the one two
+    # crossings earlier, since banks alternate
+    stale = []
+    for engine in range(model.NUM_ENGINES):
+        chains = engine_chains(engine)
+        for station in range(model.STATIONS):
+            chain = max(chains, key=lambda item: (model.chain_slots(item)[station], -item))
+            stale.append((chain, station))
+    for pair in range(0, len(stale), 2):
+        built = []
+        for chain, station in stale[pair:pair + 2]:
+            muon = boundary_muon(rng, config, cut // 2)
+            counts = [model.SLOTS] * model.STATIONS
+            counts[station] = model.chain_slots(chain)[station]
+            full = chain_items(config, chain, muon)
+            sparse = chain_items(config, chain, muon, counts)
+            assert model.rank(model.fit_event(config, layout_slots(full)))[0].chain == chain
+            assert not any(result.passed for result in model.fit_event(config, layout_slots(sparse)))
+            built.append((full, sparse, model.tile_record(config, layout_slots(full)), chain, station))
+        for full, _, _, _, _ in built:
+            add(full)
+        for _, sparse, wrong, chain, station in built:
+            add(sparse, f"chain {chain} from a stale slot of station {station}", wrong)
+
+    for index, items in enumerate(crossings):
+        number = 0x380 + index
+        for sector in range(SECTORS):
+            case.send(index * CROSSING_CYCLES, sector, number, encode_items(items))
+    for index, wrong, reason in wrongs:
+        for tile in range(SECTORS):
+            case.visible.append((0x380 + index, tile, wrong, reason))
+    return case
+
+
 # checks on every case
 
 def memoized(function):
@@ -1452,7 +1624,7 @@ def summary(case, block, latencies):
 
 def main():
     makers = (workload_case, rate_case, sparse_case, errors_case, sectors_case, directed_case, traffic_case,
-              stop_case, restart_case, defaults_case, table_case, saturation_case)
+              stop_case, restart_case, defaults_case, table_case, saturation_case, boundaries_case)
     cases = [make() for make in makers] + rate_tight_cases()
     CASES.mkdir(parents=True, exist_ok=True)
     names = {case.name for case in cases}

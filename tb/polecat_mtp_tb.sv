@@ -1539,7 +1539,7 @@ module polecat_mtp_tb;
     play_case("restart");
   endtask
 
-  // every table entry from reset and as written, and the saturated sums of every tile
+  // every table entry from reset and as written, the saturated sums of every tile, and the fitter's edge cases
   task automatic run_datapath();
     reset_block();
     run_case("defaults");
@@ -1552,6 +1552,8 @@ module polecat_mtp_tb;
     play_case("table");
     reset_block();
     run_case("saturation");
+    reset_block();
+    run_case("boundaries");
   endtask
 
   // watchdog and run selection
