@@ -272,3 +272,4 @@ clean:
 	rm -rf $(TILE) $(TOP)
 
 include flow/top.mk
+include checks.mk
