@@ -3,16 +3,23 @@
 # tile views
 TOP_TILE_LEF := $(TILE)/views/polecat_tile.lef
 TOP_TILE_LIB := $(TILE)/views/polecat_tile_ss.lib
-TOP_LAYOUT := flow/top_settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB)
+TOP_TILE_FAST_LIB := $(TILE)/views/polecat_tile_ff.lib
+TOP_LAYOUT := flow/top_settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
 $(TOP)/%: export SDC_FILES := $(TOP_SDC)
 $(TOP)/%: export TILE_LEF := $(TOP_TILE_LEF)
 $(TOP)/%: export TILE_LIB := $(TOP_TILE_LIB)
+$(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
-.PHONY: floorplan-top power-grid-top place-top timing-top bump-sources-top check-top
+.PHONY: floorplan-top scan-top power-grid-top global-place-top stitch-top place-top timing-top \
+  bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top final-top gds-top \
+  views-top flat-timing-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
+scan-top: $(TOP)/scan.odb
 power-grid-top: $(TOP)/power_grid.odb
+global-place-top: $(TOP)/global_place.odb
+stitch-top: $(TOP)/scan_stitch.odb
 place-top: $(TOP)/placed.odb
 timing-top: $(TOP)/placed.odb
 	@cat $(TOP)/reports/place_timing.txt
@@ -26,12 +33,29 @@ $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	$(call layout,polecat_mtp,flow/top_floorplan.tcl,$(TOP)/logs/floorplan.log)
 	@cat $(TOP)/reports/floorplan.txt
 
-$(TOP)/stamps/power_grid: $(TOP)/floorplan.odb flow/top_pdn.tcl $(TOP_LAYOUT) FORCE
+$(TOP)/stamps/scan: $(TOP)/floorplan.odb flow/top_scan_swap.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/scan.odb: $(TOP)/stamps/scan
+	$(call layout,polecat_mtp,flow/top_scan_swap.tcl,$(TOP)/logs/scan_swap.log)
+	@grep -h "^scan:" $(TOP)/logs/scan_swap.log
+
+$(TOP)/stamps/power_grid: $(TOP)/scan.odb flow/top_pdn.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/power_grid.odb: $(TOP)/stamps/power_grid
 	$(call layout,polecat_mtp,flow/top_pdn.tcl,$(TOP)/logs/power_grid.log)
 
-$(TOP)/stamps/place: $(TOP)/power_grid.odb flow/top_place.tcl $(TOP_LAYOUT) FORCE
+$(TOP)/stamps/global_place: $(TOP)/power_grid.odb flow/top_global_place.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/global_place.odb: $(TOP)/stamps/global_place
+	$(call layout,polecat_mtp,flow/top_global_place.tcl,$(TOP)/logs/global_place.log)
+
+$(TOP)/stamps/scan_stitch: $(TOP)/global_place.odb flow/top_scan_stitch.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/scan_stitch.odb: $(TOP)/stamps/scan_stitch
+	$(call layout,polecat_mtp,flow/top_scan_stitch.tcl,$(TOP)/logs/scan_stitch.log)
+	@cat $(TOP)/reports/scan_chains.txt
+
+$(TOP)/stamps/place: $(TOP)/scan_stitch.odb flow/top_place.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/stamps/place
 	$(call layout,polecat_mtp,flow/top_place.tcl,$(TOP)/logs/place.log)
@@ -43,6 +67,7 @@ $(TOP)/stamps/bump_sources: $(TOP)/power_grid.odb scripts/bump_sources.tcl $(TOP
 $(TOP)/bump_sources.toml: $(TOP)/stamps/bump_sources
 	$(call layout,polecat_mtp,scripts/bump_sources.tcl,$(TOP)/logs/bump_sources.log)
 	@tail -1 $(TOP)/logs/bump_sources.log
+	cp $@ signoff/polecat_mtp.sources.toml
 
 $(TOP)/stamps/check: $(TOP)/placed.odb scripts/check_top_floorplan.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
@@ -50,3 +75,104 @@ $(TOP)/reports/check_floorplan.txt: export CHECK_DB := $(TOP)/placed.odb
 $(TOP)/reports/check_floorplan.txt: $(TOP)/stamps/check
 	$(call layout,polecat_mtp,scripts/check_top_floorplan.tcl,$(TOP)/logs/check_floorplan.log)
 	cp $(TOP)/logs/check_floorplan.log $@
+
+# clock tree, repair behind it, routing and fill
+clock-tree-top: $(TOP)/clock_tree.odb
+post-cts-top: $(TOP)/post_cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+
+$(TOP)/stamps/clock_tree: $(TOP)/placed.odb flow/top_clock_tree.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/clock_tree.odb: $(TOP)/stamps/clock_tree
+	$(call layout,polecat_mtp,flow/top_clock_tree.tcl,$(TOP)/logs/clock_tree.log)
+	@cat $(TOP)/reports/clock_tree.txt
+
+$(TOP)/stamps/post_cts: $(TOP)/clock_tree.odb flow/top_post_cts.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/post_cts.odb: $(TOP)/stamps/post_cts
+	$(call layout,polecat_mtp,flow/top_post_cts.tcl,$(TOP)/logs/post_cts.log)
+	@grep -h "repair:" $(TOP)/logs/post_cts.log
+
+$(TOP)/stamps/global_route: $(TOP)/post_cts.odb flow/top_global_route.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/global_route.odb: $(TOP)/stamps/global_route
+	$(call layout,polecat_mtp,flow/top_global_route.tcl,$(TOP)/logs/global_route.log)
+	@grep -h "global routes:\|after repair:\|GRT-9038\|GRT-9011" $(TOP)/logs/global_route.log
+
+$(TOP)/stamps/detail_route: $(TOP)/global_route.odb flow/top_detail_route.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/route.odb: $(TOP)/stamps/detail_route
+	$(call layout,polecat_mtp,flow/top_detail_route.tcl,$(TOP)/logs/detail_route.log)
+	@grep -h "^routing:" $(TOP)/logs/detail_route.log
+
+$(TOP)/stamps/finish: $(TOP)/route.odb flow/top_finish.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/stamps/finish
+	$(call layout,polecat_mtp,flow/top_finish.tcl,$(TOP)/logs/finish.log)
+
+# GDS from the final DEF, each cell an instance of the kit's layout and each
+# tile an instance of the tile's own GDS
+gds-top: $(TOP)/final.gds
+$(TOP)/stamps/gds: $(TOP)/final.odb flow/top_stream_gds.py $(TILE)/final.gds $(TOP_TILE_LEF) FORCE
+	$(stamp)
+$(TOP)/final.gds: $(TOP)/stamps/gds
+	klayout -zz -r flow/top_stream_gds.py -rd top=polecat_mtp -rd def_file=$(TOP)/final.def \
+	  -rd block=polecat_tile -rd block_gds=$(TILE)/final.gds -rd block_lef=$(TOP_TILE_LEF) \
+	  -rd out_file=$@ > $(TOP)/logs/stream_gds.log 2>&1 || { tail -20 $(TOP)/logs/stream_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/stream_gds.log
+
+# final netlist and parasitics for flat timing
+TOP_VIEWS := $(TOP)/views/polecat_mtp.v $(TOP)/views/polecat_mtp.spef
+views-top: $(TOP_VIEWS)
+$(TOP)/stamps/views: $(TOP)/final.odb flow/top_views.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/views/polecat_mtp.v: $(TOP)/stamps/views
+	$(call layout,polecat_mtp,flow/top_views.tcl,$(TOP)/logs/views.log)
+$(TOP)/views/polecat_mtp.spef: $(TOP)/views/polecat_mtp.v
+	@test -s $@
+
+# Flat timing of both levels in a session for each mode and corner: setup
+# at SS, hold at SS and FF, with clock insertion and skew from each.
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+flat_mode = $(word 1,$(subst _, ,$*))
+flat_corner = $(word 2,$(subst _, ,$*))
+flat-timing-top: $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_$(run).txt)
+	@for run in $(FLAT_RUNS); do echo "== $$run"; grep -v "_path \|^cells" $(TOP)/reports/flat_$$run.txt; done
+
+.PRECIOUS: $(TOP)/stamps/flat_%
+$(TOP)/stamps/flat_%: $(TOP_VIEWS) $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.spef \
+  $(TILE)/views/polecat_tile_ff.spef constraints/polecat_mtp.shift.sdc scripts/flat_timing.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/reports/flat_%.txt: export FLAT_MODE = $(flat_mode)
+$(TOP)/reports/flat_%.txt: export FLAT_CORNER = $(if $(filter ss,$(flat_corner)),slow,fast)
+$(TOP)/reports/flat_%.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
+$(TOP)/reports/flat_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$(flat_corner).spef
+$(TOP)/reports/flat_%.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v
+$(TOP)/reports/flat_%.txt: export TOP_SPEF := $(TOP)/views/polecat_mtp.spef
+$(TOP)/reports/flat_%.txt: export FLAT_REPORT = $@
+$(TOP)/reports/flat_%.txt: $(TOP)/stamps/flat_%
+	$(call layout,polecat_mtp,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log)
+
+# pictures of the placed and the routed top, drawn by openroad from the DEF
+images-top: $(TOP)/reports/placed.png $(TOP)/reports/routed.png
+$(TOP)/reports/placed.png: export IMAGE_DEF := $(TOP)/placed.def
+$(TOP)/reports/placed.png: export IMAGE_WIRES := false
+$(TOP)/reports/routed.png: export IMAGE_DEF := $(TOP)/final.def
+$(TOP)/reports/routed.png: export IMAGE_WIRES := true
+$(TOP)/reports/%.png: export IMAGE_PNG = $@
+$(TOP)/reports/%.png: export CELL_LEFS := $(CELL_LEFS) $(TOP_TILE_LEF)
+$(TOP)/reports/placed.png: $(TOP)/placed.odb scripts/layout_image.tcl
+$(TOP)/reports/routed.png: $(TOP)/final.odb scripts/layout_image.tcl
+$(TOP)/reports/%.png:
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
+	  > $(TOP)/logs/image_$*.log 2>&1 || { tail -20 $(TOP)/logs/image_$*.log; exit 1; }
+	@test -s $@
+
+# sign-off of the top: the timing and layout groups while working, then the
+# whole run once the tile's own whole run has passed
+signoff-quick-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
+	signoff run signoff/polecat_mtp.toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff/top_quick
+signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
+	signoff run signoff/polecat_mtp.toml

@@ -64,7 +64,15 @@ foreach inst $tiles {
   incr index
 }
 
-# Rows stand only in the column, so the channels and margins carry wires alone.
+# Rows stand in the column and in a strip down the middle of the central
+# channel. The rest of the channels and the margins carry wires alone.
+set strip_centre [expr {$margin + $tile_width + $channel_width / 2.0}]
+set strip_site [expr {int(round(($strip_centre - $strip_sites * $site_width / 2.0 - $core_left) / $site_width))}]
+set strip_left [expr {$core_left + $strip_site * $site_width}]
+set strip_right [expr {$strip_left + $strip_sites * $site_width}]
+if {$strip_left < $margin + $tile_width + $tile_halo || $strip_right > $margin + $tile_width + $channel_width - $tile_halo} {
+  error [format "strip of %d sites does not fit the central channel between the halos" $strip_sites]
+}
 foreach row [$block getRows] {
   set name [$row getName]
   set row_site [$row getSite]
@@ -74,7 +82,12 @@ foreach row [$block getRows] {
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $row_site [dbu $column_left] [lindex $origin 1] \
     $orient HORIZONTAL $sites [dbu $site_width]
+  odb::dbRow_create $block STRIP_$name $row_site [dbu $strip_left] [lindex $origin 1] \
+    $orient HORIZONTAL $strip_sites [dbu $site_width]
 }
+
+# The strip stays empty until global placement is done, so the placer keeps
+# the logic in the column.
 create_blockage -region [list $core_left $core_bottom $column_left $core_top]
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
@@ -120,6 +133,7 @@ set report [open $build/reports/floorplan.txt w]
 puts $report [format "die_um %.3f x %.3f" $die_size $die_size]
 puts $report [format "tile_um %.3f x %.3f" $tile_width $tile_height]
 puts $report [format "column_um %.3f %.3f to %.3f %.3f" $column_left $core_bottom $core_right $core_top]
+puts $report [format "strip_um %.3f to %.3f" $strip_left $strip_right]
 foreach inst $tiles {
   set box [$inst getBBox]
   puts $report [format "tile %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] top_settings.tcl]
 
 read_libraries
-read_db $build/floorplan.odb
+read_db $build/scan.odb
 
 set block [ord::get_db_block]
 set die_size [um [[$block getDieArea] dx]]
@@ -22,13 +22,21 @@ proc strap_offset {bump_centre origin pitch} {
 set m8_offset [strap_offset [lindex $first_bump 1] [um [$core yMin]] $m8_pitch]
 set m9_offset [strap_offset [lindex $first_bump 0] [um [$core xMin]] $m9_pitch]
 
+# The strip in the central channel gets a VDD strap a quarter pitch left of
+# its middle and a VSS strap a quarter pitch right of it.
+lassign [strip_span] strip_left strip_right
+set strip_middle [expr {($strip_left + $strip_right) / 2.0}]
+set m7_offset [expr {$strip_middle - $m7_pitch / 4.0 - $m7_width / 2.0 - [um [$core xMin]]}]
+set m7_offset [expr {$m7_offset - floor($m7_offset / $m7_pitch) * $m7_pitch}]
+set m7_offset [expr {round($m7_offset * 1000) / 1000.0}]
+
 # Rails in the column join the M7 straps through stacked vias. The column
 # has no M5 or M6 straps, since those would run on through the channels.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch \
-  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset 1.0 -snap_to_grid -starts_with POWER
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -offset $m7_offset -snap_to_grid -starts_with POWER
 add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch \
   -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch \

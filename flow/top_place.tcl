@@ -1,15 +1,35 @@
 source [file join [file dirname [info script]] top_settings.tcl]
 
 read_libraries
-read_db $build/power_grid.odb
+read_db $build/scan_stitch.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
+estimate_parasitics -placement
 
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Port buffers, then slew, load and fan-out repair. The scan enable is held
+# by case analysis in every mode, so its net is repaired only on request,
+# which gives it a buffer tree.
+buffer_ports -inputs -outputs -buffer_cell $place_buffer
+repair_design -case_ports -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
+global_connect
+
 detailed_placement
+optimize_mirroring
 check_placement -verbose
+
+# cells in the strip keep their places from here on
+lassign [strip_span] strip_left strip_right
+set strip_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set x [um [[$inst getBBox] xMin]]
+  if {$x >= $strip_left && $x < $strip_right && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    incr strip_cells
+  }
+}
+puts "place: $strip_cells cells fixed in the strip"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

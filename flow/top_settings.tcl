@@ -9,6 +9,7 @@ set build $::env(BUILD_DIR)
 set sdc_files $::env(SDC_FILES)
 set tile_lef $::env(TILE_LEF)
 set tile_lib $::env(TILE_LIB)
+set tile_fast_lib $::env(TILE_FAST_LIB)
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -27,6 +28,11 @@ set core_space 2.0
 set tile_halo 1.0
 set min_column_width 40.0
 set east_pin_span 60.0
+
+# Rows down the middle of the central channel carry the clock trunk and the
+# repeaters of the long channel wires, since the channels have no rows
+# otherwise. The strip is wide enough for one VDD and one VSS strap on M7.
+set strip_sites 120
 
 # layers
 set signal_layers M2-M7
@@ -56,19 +62,69 @@ set feed_step 4.0
 # placement
 set place_density 0.6
 set place_seed 1
+set place_buffer BUFx4_ASAP7_75t_R
 
-proc read_libraries {} {
-  global tech_lef cell_lefs tile_lef lib_files tile_lib thread_count
+# scan. chain 32 shifts on clk and chain 33 on reg_clk, the tiles' chains
+# pass through the top unregistered
+set scan_chains {32 clk 33 reg_clk}
+set scan_column_width 4.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set channel_repeater BUFx12f_ASAP7_75t_SL
+set strip_repeater BUFx8_ASAP7_75t_SL
+
+# clock tree, times in ps. the tiles' pins take an H-tree of own buffers in
+# the strip, and the tree builder balances the column's registers to the
+# insertion that the tile's Liberty gives behind those pins
+set clock_port clk
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_leaf_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M6
+set clock_layers M4-M7
+set clock_max_skew 20
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set top_insertion_limit 245
+set block_insertion_limit 595
+set tile_insertion_limit 350
+set tile_skew_limit 80
+set block_skew_limit 100
+set tile_pin_spread_limit 5
+
+# repair behind the tree, margins in ps and percent
+set setup_margin 10
+set hold_margin 15
+set slew_margin_pct 10
+set cap_margin_pct 10
+
+# routing and fill
+set route_seed 1
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# SS alone, or each named corner (slow, fast) with its own libraries
+proc read_libraries {{corners {}}} {
+  global tech_lef cell_lefs tile_lef lib_files tile_lib tile_fast_lib thread_count
   set_thread_count $thread_count
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $tile_lef
-  foreach lib $lib_files {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib $lib_files {
+      read_liberty $lib
+    }
+    read_liberty $tile_lib
+    return
   }
-  read_liberty $tile_lib
+  set tile_libs [dict create slow $tile_lib fast $tile_fast_lib]
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner [dict get $tile_libs $corner]
+  }
 }
 
 proc read_constraints {} {
@@ -125,4 +181,52 @@ proc bump_array {die_size} {
     }
   }
   return $bumps
+}
+
+# left and right edge of the strip's rows in um
+proc strip_span {} {
+  set left {}
+  set right {}
+  foreach row [[ord::get_db_block] getRows] {
+    if {![string match STRIP_* [$row getName]]} {
+      continue
+    }
+    set box [$row getBBox]
+    set left [expr {$left eq "" ? [$box xMin] : min($left, [$box xMin])}]
+    set right [expr {$right eq "" ? [$box xMax] : max($right, [$box xMax])}]
+  }
+  if {$left eq ""} {
+    error "the layout has no strip rows"
+  }
+  return [list [um $left] [um $right]]
+}
+
+# The tile's insertion from its clock pin to its registers, as its Liberty
+# gives it (max_clock_tree_path, rising), at an input slew in ps.
+proc liberty_insertion {lib_file slew} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0} {
+    error "$lib_file gives no max_clock_tree_path"
+  }
+  set table [string range $text $start [expr {$start + 400}]]
+  if {![regexp {cell_rise\s*\(\s*(\w+)\s*\)} $table -> template] || ![regexp {values\s*\(\s*"([^"]+)"} $table -> values]} {
+    error "$lib_file: no rising table for max_clock_tree_path"
+  }
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp {index_1\s*\(\s*"([^"]+)"} [string range $text $start [expr {$start + 300}]] -> index]} {
+    error "$lib_file has no index for $template"
+  }
+  set slews [split [string map {" " ""} $index] ,]
+  set delays [split [string map {" " ""} $values] ,]
+  if {[llength $slews] != [llength $delays] || [llength $slews] < 2} {
+    error "$lib_file: max_clock_tree_path has [llength $delays] values for [llength $slews] slews"
+  }
+  set last [expr {[llength $slews] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $slews [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $slews $i [expr {$i + 1}]] s0 s1
+  lassign [lrange $delays $i [expr {$i + 1}]] d0 d1
+  return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
 }

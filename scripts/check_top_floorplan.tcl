@@ -127,21 +127,42 @@ if {[llength $columns] == 2} {
   set middle_channel [list [lindex $west [expr {$tile_rows / 2 - 1}] 3] [lindex $west [expr {$tile_rows / 2}] 1]]
 }
 
-# column rows and cells
+# column rows, strip rows and cells
 set row_count 0
-foreach row [$block getRows] {
-  incr row_count
-  set box [$row getBBox]
-  check {[um [$box xMin]] >= $array_right + $channel_width - 0.1} \
-    "row [$row getName] starts at [um [$box xMin]] um, inside the tile array or its channel"
-}
-check {$row_count > 0} "no rows"
+set strip_count 0
 set column_left [um [$die xMax]]
 set column_right [um [$die xMin]]
+set strip_left [um [$die xMax]]
+set strip_right [um [$die xMin]]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set column_left [expr {min($column_left, [um [$box xMin]])}]
-  set column_right [expr {max($column_right, [um [$box xMax]])}]
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  if {[string match STRIP_* [$row getName]]} {
+    incr strip_count
+    set strip_left [expr {min($strip_left, $left)}]
+    set strip_right [expr {max($strip_right, $right)}]
+    continue
+  }
+  incr row_count
+  check {$left >= $array_right + $channel_width - 0.1} \
+    "row [$row getName] starts at $left um, inside the tile array or its channel"
+  set column_left [expr {min($column_left, $left)}]
+  set column_right [expr {max($column_right, $right)}]
+}
+check {$row_count > 0} "no rows in the column"
+check {$strip_count == $row_count} "$strip_count strip rows for $row_count column rows"
+if {$strip_count > 0 && [info exists middle_channel]} {
+  set channel_left [lindex $west 0 2]
+  set channel_right [lindex $east 0 0]
+  check {$strip_left >= $channel_left + $tile_halo && $strip_right <= $channel_right - $tile_halo} \
+    [format "strip from %.3f to %.3f um leaves the central channel between the halos" $strip_left $strip_right]
+  foreach row [$block getRows] {
+    if {[string match STRIP_* [$row getName]]} {
+      check {[$row getSiteCount] == $strip_sites && [um [[$row getBBox] xMin]] == $strip_left} \
+        "strip row [$row getName] is not $strip_sites sites from $strip_left um"
+    }
+  }
 }
 set outside 0
 foreach inst [$block getInsts] {
@@ -149,11 +170,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  if {[um [$box xMin]] < $column_left || [um [$box xMax]] > $column_right} {
+  set left [um [$box xMin]]
+  set right [um [$box xMax]]
+  set in_column [expr {$left >= $column_left && $right <= $column_right}]
+  set in_strip [expr {$left >= $strip_left && $right <= $strip_right}]
+  if {!$in_column && !$in_strip} {
     incr outside
   }
 }
-check {$outside == 0} "$outside cells of the top lie outside the column"
+check {$outside == 0} "$outside cells of the top lie outside the column and the strip"
 
 # pins by edge
 set rules {

@@ -1,0 +1,222 @@
+source [file join [file dirname [info script]] top_settings.tcl]
+
+read_libraries {slow fast}
+read_db $build/placed.odb
+read_constraints
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $clock_port] getNet]
+if {$clock_net eq "NULL"} {
+  error "the $clock_port port has no net"
+}
+
+# The tiles' clock pins leave the net while the tree builder balances the
+# column's registers, gated and free alike, and take an H-tree of their own
+# afterwards.
+set tile_pins {}
+foreach tile [tile_instances] {
+  set iterm [$tile findITerm $clock_port]
+  if {[$iterm getNet] ne $clock_net} {
+    error "[$tile getName]/$clock_port is not on the $clock_port net"
+  }
+  $iterm disconnect
+  lappend tile_pins $iterm
+}
+
+# The platform prices clock wire at 51 ohm/um, while the trunks run on M6
+# and M7 at 12 ohm/um.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# H-tree in the strip: a root level with the rows' middle, one buffer for
+# each half of the rows, and a leaf buffer at each row's pin height that
+# drives the row's two pins.
+lassign [strip_span] strip_left strip_right
+set strip_middle [expr {($strip_left + $strip_right) / 2.0}]
+foreach iterm $tile_pins {
+  $iterm connect $clock_net
+}
+proc pin_y {iterm} {
+  set box [$iterm getBBox]
+  return [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set rows {}
+foreach iterm $tile_pins {
+  set y [pin_y $iterm]
+  set row [lsearch -real -exact $rows $y]
+  if {$row < 0} {
+    lappend rows $y
+  }
+}
+set rows [lsort -real $rows]
+if {[llength $rows] != $tile_rows} {
+  error "tile clock pins stand at [llength $rows] heights, not $tile_rows"
+}
+proc pins_between {low high} {
+  set pins {}
+  foreach iterm $::tile_pins {
+    set y [pin_y $iterm]
+    if {$y >= $low && $y <= $high} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+proc trunk_buffer {cell pins y name} {
+  set width [um [[[ord::get_db] findMaster $cell] getWidth]]
+  set x [expr {$::strip_middle - $width / 2.0}]
+  set inst [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+    -buffer_name $name -net_name ${name}_net]
+  return [$::block findInst [get_full_name $inst]]
+}
+set half [expr {$tile_rows / 2}]
+set lower_middle [expr {([lindex $rows 0] + [lindex $rows $half-1]) / 2.0}]
+set upper_middle [expr {([lindex $rows $half] + [lindex $rows end]) / 2.0}]
+set trunk [list [trunk_buffer $clock_trunk_buffer [pins_between [lindex $rows 0] [lindex $rows end]] \
+  [expr {($lower_middle + $upper_middle) / 2.0}] tile_clock_root]]
+lappend trunk [trunk_buffer $clock_trunk_buffer [pins_between [lindex $rows 0] [lindex $rows $half-1]] \
+  $lower_middle tile_clock_lower]
+lappend trunk [trunk_buffer $clock_trunk_buffer [pins_between [lindex $rows $half] [lindex $rows end]] \
+  $upper_middle tile_clock_upper]
+set row_index 0
+foreach y $rows {
+  lappend trunk [trunk_buffer $clock_leaf_buffer [pins_between $y $y] $y tile_clock_row_$row_index]
+  incr row_index
+}
+set root [lindex $trunk 0]
+
+detailed_placement
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# Arrivals at SS. A tile's registers take the insertion that its Liberty
+# gives at the slew on its pin, and the column's registers are matched to
+# them on the mean.
+proc tile_arrivals {} {
+  set arrivals {}
+  foreach iterm $::tile_pins {
+    set pin [get_pins [[$iterm getInst] getName]/$::clock_port]
+    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+  }
+  return $arrivals
+}
+proc column_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::tile_master} {
+      continue
+    }
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    if {$clocks ne $::clock_port} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output is_clock]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register of the column is clocked by $::clock_port"
+  }
+  return $arrivals
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc balance {} {
+  set tiles [tile_arrivals]
+  set pin_arrival [mean [lmap entry $tiles {lindex $entry 0}]]
+  set pin_slew [mean [lmap entry $tiles {lindex $entry 1}]]
+  set tile_registers [expr {$pin_arrival + [liberty_insertion $::tile_lib $pin_slew]}]
+  return [expr {[mean [column_arrivals]] - $tile_registers}]
+}
+
+# Delay buffers go ahead of the H-tree while the column's registers are
+# later than the tiles', or ahead of the column's tree while they are
+# earlier, as long as each brings the two closer.
+set column_root {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+    lappend column_root [$iterm getInst]
+  }
+}
+if {[llength $column_root] != 1} {
+  error "the $clock_port net drives [llength $column_root] cells beside the H-tree, not the root of the column's tree"
+}
+set column_root [lindex $column_root 0]
+set delays {}
+set offset [balance]
+while {[llength $delays] < 40} {
+  set before [expr {$offset > 0 ? $root : $column_root}]
+  set y [um [[$before getBBox] yMin]]
+  set delay [trunk_buffer $clock_delay_buffer [get_pins [$before getName]/A] $y clock_delay_[llength $delays]]
+  detailed_placement
+  estimate_parasitics -placement
+  set next [balance]
+  if {abs($next) < abs($offset)} {
+    lappend delays $delay
+    set offset $next
+    continue
+  }
+
+  # no closer, so the buffer goes again
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm ne [$delay findITerm Y]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  break
+}
+foreach inst $delays {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# summary
+set tiles [tile_arrivals]
+set pin_arrivals [lsort -real [lmap entry $tiles {lindex $entry 0}]]
+set pin_slew [mean [lmap entry $tiles {lindex $entry 1}]]
+set insertion [liberty_insertion $tile_lib $pin_slew]
+set column [lsort -real [column_arrivals]]
+set report [open $build/reports/clock_tree.txt w]
+puts $report [format "tile_pin_arrival_ps %.1f to %.1f" [lindex $pin_arrivals 0] [lindex $pin_arrivals end]]
+puts $report [format "tile_pin_spread_ps %.1f" [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}]]
+puts $report [format "tile_pin_slew_ps %.1f" $pin_slew]
+puts $report [format "tile_liberty_insertion_ps %.1f" $insertion]
+puts $report [format "tile_registers_ps %.1f" [expr {[mean $pin_arrivals] + $insertion}]]
+puts $report [format "column_registers_ps %.1f to %.1f, mean %.1f" [lindex $column 0] [lindex $column end] [mean $column]]
+puts $report [format "delay_buffers %d, column less tiles %.1f ps" [llength $delays] [balance]]
+close $report
+if {[lindex $pin_arrivals end] > $top_insertion_limit} {
+  error [format "the tiles' clock pins are reached after %.1f ps, over %d ps" [lindex $pin_arrivals end] $top_insertion_limit]
+}
+if {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0] > $tile_pin_spread_limit} {
+  error [format "the tiles' clock pins are %.1f ps apart, over %d ps" \
+    [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}] $tile_pin_spread_limit]
+}
+
+write_db $build/clock_tree.odb
+write_def $build/clock_tree.def
