@@ -393,7 +393,9 @@ The west column is placed R0 and the east column MY, so that every tile's east e
 Tile k stands in the west column for k below 4, filling upwards, and in the east column for the rest, filling downwards, so neighbouring sectors stand next to each other.
 The top's own logic is a column along the east edge, one 10 um channel east of the tiles, from the south edge to the north edge: segment pins and the ingress at its south end, candidate pins and the merge at its north end, and the register port and scan pins on the east edge in its middle.
 The ``clk`` pin is on the west edge at the middle channel, the point nearest the centre of the tile array.
-Channels carry wires only; the top's cells are kept in the column.
+Channels carry wires, with one exception: a strip of rows 6.48 um wide runs down the middle of the central channel.
+The eight tile clock pins and the 64 tile scan wires lie in that channel, up to 370 um from the column, so the strip holds the tiles' clock tree, the scan repeaters and their repair buffers, and global placement keeps every other cell out of it.
+The M7 straps are set so that one VDD and one VSS strap cross the strip.
 
 Power grid
 ----------
