@@ -67,8 +67,18 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 5,768
+   * - ``tile_signoff_2``
+     - ``f2d9d5a``
+     - tile
+     - whole sign-off, PASS
+     - +37.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,768
    * - ``top_signoff_1``
-     - ``2d08a63``
+     - ``29111d8`` (scripts as then in the working tree)
      - top
      - whole sign-off
      - +68.1
@@ -83,6 +93,7 @@ Records
 
 * ``sizing.rst``: the engine count from the first synthesis.
 * ``tile_signoff_1.rst``: the tile's first whole sign-off run.
+* ``tile_signoff_2.rst``: the tile's second whole run, which passes.
 * ``top_signoff_1.rst``: the top's first whole sign-off run.
 * ``power_window.rst``: the power workload measured over the traffic alone.
 * ``function.rst``: bench, coverage and mutant runs.
