@@ -105,3 +105,28 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - serious
      - An open bank also closes on the first cycle without ``seg_valid``, and the merge deadline allows for that cycle.
      - bench ``errors`` (lost last flag followed by ordinary crossings, all sent)
+   * - N1
+     - A write to a top register returned the register's old value as read data, where the interface gives zero; the RTL simulation hid it and the mutant flow's reading of the RTL showed it.
+     - minor
+     - The top registers' read data register loads zero on a write.
+     - bench ``registers``; every run checks the read data of its writes
+   * - N2
+     - The power workload averaged over the bench's register set-up, which is most of the run, so the power and the IR drop stood for a fraction of full occupancy.
+     - serious
+     - The workload run marks its traffic, and both levels take power over that window alone.
+     - sign-off ``power`` and ``ir`` at both levels (``runs/power_window.rst``)
+   * - N3
+     - The tiles' clock pins and scan wires lie in the central channel, up to 370 um from the top's column, with no row to hold a clock buffer or a repeater.
+     - serious
+     - A strip of rows 6.48 um wide runs down the middle of the central channel for the tiles' clock tree and the scan repeaters.
+     - top floorplan check; sign-off ``slack``, ``clocks`` and ``electrical`` of the top
+   * - N4
+     - In functional mode a chain's last flip-flop can be a bank register without reset, so a ``scan_out`` pin of the stitched netlist stays unknown after reset. The RTL ties ``scan_out`` low, so the four-state reset check of the RTL cannot see it.
+     - minor
+     - None yet: ``scan_out`` is not a functional output. Ending each chain on a register with a reset, or gating ``scan_out`` with ``scan_en``, would remove it.
+     - not covered; found by a scratch run of the reset check on the placed tile netlist
+   * - N5
+     - Each crossing closes at its fixed merge deadline, so the latency is exactly 72 cycles on every crossing, with no margin against the limit.
+     - note
+     - None: the deadline is set by the latest legal record. Closing a crossing as soon as all eight records are in would give 69 cycles on ordinary traffic.
+     - bench ``workload`` and every run's bound check

@@ -127,7 +127,8 @@ All functional ports are registered in the top.
 Tile ports
 ----------
 
-Every tile port is registered inside the tile.
+Every tile port that the tile reads is registered inside it.
+The reserved segment bits 63:43, quality bits 4:0, write data above bit 19 and ``scan_mode`` are not read.
 
 .. list-table::
    :header-rows: 1
