@@ -88,6 +88,17 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 4,031 (top's own cells)
 
+   * - ``top_signoff_2``
+     - ``1c209c9``
+     - top
+     - whole sign-off, OPEN once the stale row is removed
+     - +68.1
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 4,031 (top's own cells)
+
 Records
 -------
 
@@ -95,6 +106,7 @@ Records
 * ``tile_signoff_1.rst``: the tile's first whole sign-off run.
 * ``tile_signoff_2.rst``: the tile's second whole run, which passes.
 * ``top_signoff_1.rst``: the top's first whole sign-off run.
+* ``top_signoff_2.rst``: the top's second whole run, on the passing tile.
 * ``power_window.rst``: the power workload measured over the traffic alone.
 * ``function.rst``: bench, coverage and mutant runs.
 

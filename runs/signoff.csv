@@ -1,4 +1,21 @@
 name,figure,value
+polecat_mtp,bench_event_interval_cycles,25
+polecat_mtp,bench_latency_cycles,72
+polecat_mtp,bench_traffic_end_ns,7199
+polecat_mtp,bench_traffic_start_ns,5715
+polecat_mtp,cell_area_um2,4031.01
+polecat_mtp,core_area_um2,81245.2
+polecat_mtp,die_area_um2,128795
+polecat_mtp,excepted_endpoints,1064
+polecat_mtp,exceptions,18
+polecat_mtp,hold_slack_ns,0.010913
+polecat_mtp,max_delays_ns,10.926
+polecat_mtp,period_ns,0.926
+polecat_mtp,power_mw,108.636
+polecat_mtp,setup_slack_ns,0.068126
+polecat_mtp,synth_cells,16194
+polecat_mtp,timed_endpoints,20942
+polecat_mtp,wire_length_um,482752
 polecat_tile,bench_event_interval_cycles,25
 polecat_tile,bench_latency_cycles,72
 polecat_tile,bench_traffic_end_ns,7199
