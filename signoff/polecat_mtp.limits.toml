@@ -55,12 +55,20 @@ name = ["reg_ack", "reg_rdata"]
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# one sector-event every ceil(81/5)+4 cycles at five engines
+# one sector-event every ceil(81/E)+4 cycles; four engines came nearest the
+# planned tile size at the first synthesis, so 25 cycles
 [[goal]]
 figure = "bench_event_interval_cycles"
-max = 21
+max = 25
 
 # first segment word in to last candidate word out, full occupancy
 [[goal]]
 figure = "bench_latency_cycles"
 max = 72
+
+# outline at RTL freeze: 358.88 um square, tiles in two columns of four with
+# 10 um channels and margins
+[[goal]]
+figure = "die_area_um2"
+min = 128794
+max = 128795

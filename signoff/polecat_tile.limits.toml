@@ -24,3 +24,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.028]
+
+# outline at RTL freeze: 115.884 x 77.220 um, 1.5:1 at 57% starting utilisation
+[[goal]]
+figure = "die_area_um2"
+min = 8948
+max = 8949
