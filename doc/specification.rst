@@ -383,7 +383,9 @@ Floorplan
 ---------
 
 The tile's core area follows from its synthesised cell area at 57% utilisation, in a 1.5:1 rectangle wider than tall.
-At four engines the cells take 4,866 um2, so the core is 113.724 x 75.060 um and the die, with a 1.08 um margin for the pins, is 115.884 x 77.220 um.
+At four engines the cells take 4,866 um2, so the core is 113.724 x 75.060 um (278 rows of 2,106 sites) and the die, with a 1.08 um margin for the pins, is 115.884 x 77.220 um.
+This outline was fixed at RTL freeze and is written into the tile's settings as figures, so a later netlist change does not move the tile's abstract or the top's placement.
+The floorplan reports the starting utilisation and stops when it lies more than one point from 57%.
 Segment pins sit on the south edge and candidate pins on the north edge (both on M5), and clock, reset, configuration and scan pins on the east edge (M4 and M6).
 Signals use M1 to M6, and the tile's power pins are its M6 straps.
 

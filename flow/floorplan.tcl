@@ -19,19 +19,23 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# core at the starting utilisation and die at the aspect ratio a, where a
-# margin m on every side gives (a h - 2m)(h - 2m) = A for the die height h
-set core_target [expr {$cell_area / $utilisation}]
-set a $aspect_ratio
+# core inside the fixed die, on whole rows and sites
 set m $core_margin
-set b [expr {2.0 * $m * (1.0 + $a)}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
-set rows [expr {int(round(($die_height - 2.0 * $m) / $row_height))}]
+set rows [expr {int(floor(($die_height - 2.0 * $m) / $row_height + 1e-6))}]
+set sites [expr {int(floor(($die_width - 2.0 * $m) / $site_width + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set die_height [expr {$core_height + 2.0 * $m}]
+if {abs($core_height + 2.0 * $m - $die_height) > 1e-6 || abs($core_width + 2.0 * $m - $die_width) > 1e-6} {
+  error [format "die %.3f x %.3f um is no whole number of rows and sites inside a %.3f um margin" \
+    $die_width $die_height $m]
+}
+set start_utilisation [expr {$cell_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.3f um2 fill %.2f%% of the core, planned %.2f%%" \
+  $cell_area [expr {100.0 * $start_utilisation}] [expr {100.0 * $utilisation}]]
+if {abs($start_utilisation - $utilisation) > $utilisation_tolerance} {
+  error [format "starting utilisation %.2f%% is more than %.0f point from %.0f%%" \
+    [expr {100.0 * $start_utilisation}] [expr {100.0 * $utilisation_tolerance}] [expr {100.0 * $utilisation}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -95,7 +99,7 @@ set figures [open $build/reports/floorplan.txt w]
 puts $figures [format "cell_area_um2 %.3f" $cell_area]
 puts $figures [format "core_um %.3f %.3f" $core_width $core_height]
 puts $figures [format "die_um %.3f %.3f" $die_width $die_height]
-puts $figures [format "utilisation_pct %.2f" [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
+puts $figures [format "utilisation_pct %.2f" [expr {100.0 * $start_utilisation}]]
 puts $figures [format "aspect %.4f" [expr {$die_width / $die_height}]]
 close $figures
 

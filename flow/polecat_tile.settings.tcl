@@ -1,8 +1,12 @@
-# outline
+# outline, fixed at RTL freeze. the floorplan stops when the synthesised
+# cells fill the core more than one point away from the planned utilisation.
 set site asap7sc7p5t
-set utilisation 0.57
-set aspect_ratio 1.5
+set die_width 115.884
+set die_height 77.220
 set core_margin 1.08
+set utilisation 0.57
+set utilisation_tolerance 0.01
+set aspect_ratio 1.5
 
 # pins, each edge listed from its west or south end
 set pin_edges {
