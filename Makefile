@@ -48,7 +48,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
   clock-tree-tile post-cts-tile global-route-tile route-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
 
-all: check-tile timing-tile views-tile reports-tile synth-top
+# both levels to GDS with every hand-off view
+all: gds-tile views-tile reports-tile check-tile gds-top views-top check-top
 
 # tile
 TILE := $(BUILD)/polecat_tile
@@ -252,8 +253,10 @@ $(TILE)/reports/%.png:
 # sign-off of the tile: its timing groups alone while working, then the whole run
 signoff-quick-tile: $(TILE)/final.gds
 	signoff run signoff/polecat_tile.toml --only slack,electrical,clocks --out $(BUILD)/signoff/tile_quick
-signoff-tile: $(TILE)/final.gds
-	signoff run signoff/polecat_tile.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
+signoff-tile: $(TILE)/final.gds $(TILE_VIEWS)
+	signoff run signoff/polecat_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # top, with the tiles as black boxes
 TOP := $(BUILD)/polecat_mtp

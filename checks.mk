@@ -103,13 +103,22 @@ ci-checks:
 ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
 
-# every level to GDS, the sign-off command on each, then the project's own checks
-SIGNOFF_STEPS := signoff-tile signoff-top flat-timing-top ir-sum reset-check scan-check-tile scan-check-top
+# Every level to GDS with its views, the sign-off command on each with its
+# figures recorded, then the project's own checks. Each step runs whatever
+# the others gave, and its time is printed.
+SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top reports-tile cells-top flat-timing-top \
+  ir-sum reset-check scan-check-tile scan-check-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIGNOFF_ARGS=--record $$step; then \
+	    echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
+	    failed="$$failed $$step"; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "sign-off steps passed: $(SIGNOFF_STEPS)"

@@ -3,7 +3,7 @@ Integration notes
 
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
-``make`` builds every view from the RTL and the scripts in this repository.
+``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
 
 Views
 -----
@@ -29,6 +29,18 @@ Views
    * - block GDS, DEF and database
      - ``build/polecat_mtp/final.gds``, ``final.def``, ``final.odb``
      - signals on M1 to M7, M8 and M9 power only
+   * - block abstract
+     - ``build/polecat_mtp/views/polecat_mtp.lef``
+     -
+   * - block timing models
+     - ``build/polecat_mtp/views/polecat_mtp_{ss,tt,ff}.lib``
+     - each corner in a session of its own, over the tile models of that corner, from the functional constraints without driving cells
+   * - block netlist and parasitics
+     - ``build/polecat_mtp/views/polecat_mtp.v``, ``polecat_mtp.spef``
+     - the top's own wires, with the tiles as instances, one extraction for every corner
+
+The block's models hold its port arcs alone.
+The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
    * - block constraints
      - ``constraints/polecat_mtp.func.sdc``, ``polecat_mtp.shift.sdc``, ``polecat_mtp.drivers.sdc``
      - in ps and fF

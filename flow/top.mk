@@ -13,7 +13,7 @@ $(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
 .PHONY: floorplan-top scan-top power-grid-top global-place-top stitch-top place-top timing-top \
   bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top final-top gds-top \
-  views-top flat-timing-top images-top signoff-quick-top signoff-top
+  views-top cells-top flat-timing-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
@@ -60,6 +60,17 @@ $(TOP)/stamps/place: $(TOP)/scan_stitch.odb flow/top_place.tcl $(TOP_LAYOUT) FOR
 $(TOP)/placed.odb: $(TOP)/stamps/place
 	$(call layout,polecat_mtp,flow/top_place.tcl,$(TOP)/logs/place.log)
 	@head -3 $(TOP)/reports/place_timing.txt
+
+# cells of the routed top by flavour, and the block's totals with the tiles
+cells-top: $(TOP)/reports/cells.txt
+	@cat $<
+$(TOP)/stamps/cells: $(TOP)/final.odb $(TILE)/reports/cells.txt scripts/cell_report.tcl flow/top_settings.tcl FORCE
+	$(stamp)
+$(TOP)/reports/cells.txt: export CHECK_DB := $(TOP)/final.odb
+$(TOP)/reports/cells.txt: export CHECK_REPORT := $(TOP)/reports/cells.txt
+$(TOP)/reports/cells.txt: export BLOCK_CELL_REPORT := $(TILE)/reports/cells.txt
+$(TOP)/reports/cells.txt: $(TOP)/stamps/cells
+	$(call layout,polecat_mtp,scripts/cell_report.tcl,$(TOP)/logs/cell_report.log)
 
 # bump feed points
 $(TOP)/stamps/bump_sources: $(TOP)/power_grid.odb scripts/bump_sources.tcl $(TOP_LAYOUT) FORCE
@@ -133,6 +144,23 @@ $(TOP)/views/polecat_mtp.v: $(TOP)/stamps/views
 $(TOP)/views/polecat_mtp.spef: $(TOP)/views/polecat_mtp.v
 	@test -s $@
 
+# the block's timing view at each corner, each in a session of its own, over
+# the tiles' view of that corner, and its abstract
+BLOCK_VIEWS := $(foreach corner,ss tt ff,$(TOP)/views/polecat_mtp_$(corner).lib) $(TOP)/views/polecat_mtp.lef
+views-top: $(BLOCK_VIEWS)
+.PRECIOUS: $(TOP)/stamps/timing_view_%
+$(TOP)/stamps/timing_view_%: $(TOP)/final.odb $(TOP)/views/polecat_mtp.spef $(TILE)/views/polecat_tile_%.lib \
+  flow/top_timing_view.tcl constraints/polecat_mtp.func.sdc $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/views/polecat_mtp_ss.lib: export VIEW_CORNER := slow
+$(TOP)/views/polecat_mtp_tt.lib: export VIEW_CORNER := typical
+$(TOP)/views/polecat_mtp_ff.lib: export VIEW_CORNER := fast
+$(TOP)/views/polecat_mtp_%.lib: export VIEW_TILE_LIB = $(TILE)/views/polecat_tile_$*.lib
+$(TOP)/views/polecat_mtp_%.lib: $(TOP)/stamps/timing_view_%
+	$(call layout,polecat_mtp,flow/top_timing_view.tcl,$(TOP)/logs/timing_view_$*.log)
+$(TOP)/views/polecat_mtp.lef: $(TOP)/views/polecat_mtp_ss.lib
+	@test -s $@
+
 # Flat timing of both levels in a session for each mode and corner: setup
 # at SS, hold at SS and FF, with clock insertion and skew from each.
 FLAT_RUNS := func_ss func_ff shift_ss shift_ff
@@ -175,4 +203,4 @@ $(TOP)/reports/%.png:
 signoff-quick-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
 	signoff run signoff/polecat_mtp.toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff/top_quick
 signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
-	signoff run signoff/polecat_mtp.toml
+	signoff run signoff/polecat_mtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

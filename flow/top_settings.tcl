@@ -100,6 +100,8 @@ set cap_margin_pct 10
 # routing and fill
 set route_seed 1
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# share of cells in SLVT, in percent
+set slvt_limit_pct 28
 
 # SS alone, or each named corner (slow, fast) with its own libraries
 proc read_libraries {{corners {}}} {

@@ -2,7 +2,11 @@ set design $::env(CHECK_DB)
 if {![file readable $design]} {
   error "cell report: cannot read $design"
 }
-source flow/$::env(LEVEL).settings.tcl
+if {$::env(LEVEL) eq "polecat_mtp"} {
+  source flow/top_settings.tcl
+} else {
+  source flow/$::env(LEVEL).settings.tcl
+}
 read_db $design
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -10,13 +14,15 @@ if {$block eq "NULL"} {
 }
 set dbu [$block getDbUnitsPerMicron]
 
-# logic cells by threshold flavour, fill and taps apart. taps count in the
-# utilisation, as in sign-off.
+# logic cells by threshold flavour, fill, taps and hardened blocks apart.
+# taps count in the utilisation, as in sign-off, and blocks leave the core.
 set cells 0
 set taps 0
 set fill 0
+set macros 0
 set cell_area 0.0
 set tap_area 0.0
+set macro_area 0.0
 array set flavour {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -29,6 +35,11 @@ foreach inst [$block getInsts] {
     CORE_WELLTAP {
       incr taps
       set tap_area [expr {$tap_area + $area}]
+      continue
+    }
+    BLOCK {
+      incr macros
+      set macro_area [expr {$macro_area + $area}]
       continue
     }
   }
@@ -45,7 +56,7 @@ if {!$cells} {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set share [expr {100.0 * $flavour(SL) / $cells}]
-set utilisation [expr {100.0 * ($cell_area + $tap_area) / $core_area}]
+set utilisation [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]
 
 set report [open $::env(CHECK_REPORT) w]
 foreach line [list \
@@ -56,11 +67,49 @@ foreach line [list \
   [format "slvt_share_pct %.1f" $share] \
   [format "taps %d" $taps] \
   [format "fill_cells %d" $fill] \
+  [format "macros %d" $macros] \
   [format "cell_area_um2 %.1f" $cell_area] \
   [format "core_area_um2 %.1f" $core_area] \
+  [format "macro_area_um2 %.1f" $macro_area] \
   [format "utilisation_pct %.1f" $utilisation]] {
   puts $line
   puts $report $line
+}
+
+# the block's totals, each hardened block counted with the cells of its own report
+if {[info exists ::env(BLOCK_CELL_REPORT)]} {
+  set channel [open $::env(BLOCK_CELL_REPORT)]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\w+) ([0-9.]+)$} $line -> key value]} {
+      error "cell report: unread line '$line' in $::env(BLOCK_CELL_REPORT)"
+    }
+    set block_figure($key) $value
+  }
+  close $channel
+  foreach key {cells cells_slvt taps fill_cells} {
+    if {![info exists block_figure($key)]} {
+      error "cell report: no $key in $::env(BLOCK_CELL_REPORT)"
+    }
+  }
+  if {!$macros} {
+    error "cell report: a block report is given, but $design holds no hardened block"
+  }
+  set total_cells [expr {$cells + $macros * $block_figure(cells)}]
+  set total_taps [expr {$taps + $macros * $block_figure(taps)}]
+  set total_fill [expr {$fill + $macros * $block_figure(fill_cells)}]
+  set total_slvt [expr {$flavour(SL) + $macros * $block_figure(cells_slvt)}]
+  set block_share [expr {100.0 * $total_slvt / $total_cells}]
+  foreach line [list \
+    [format "block_cells %d" $total_cells] \
+    [format "block_cells_and_taps %d" [expr {$total_cells + $total_taps}]] \
+    [format "block_instances %d" [expr {$total_cells + $total_taps + $total_fill}]] \
+    [format "block_slvt_share_pct %.1f" $block_share]] {
+    puts $line
+    puts $report $line
+  }
+  if {$block_share > $slvt_limit_pct} {
+    error [format "cell report: SLVT share %.1f%% over the block, over %.1f%%" $block_share $slvt_limit_pct]
+  }
 }
 close $report
 
