@@ -103,6 +103,176 @@ proc miss {text} {
   incr ::misses
   tell "miss: $text"
 }
+
+# path details
+proc number {value what} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "flat timing: $what is not a number: '$value'"
+  }
+  return $value
+}
+proc picoseconds {value} {
+  if {$value eq "none"} {
+    return none
+  }
+  return [format %.1f $value]
+}
+proc level {name} {
+  foreach tile $::tiles {
+    if {[string match $tile/* $name]} {
+      return $tile
+    }
+  }
+  return top
+}
+
+# Launch and capture are clock arrivals at the registers' clock pins as the
+# check uses them. A port has no clock pin, and the path delay exceptions
+# ignore clock latency, so those fields read none. A path from a port is
+# counted from the port's own arrival. Skew is taken before the removal of
+# clock reconvergence pessimism, which the full path report gives.
+set rising {}
+foreach pin [all_registers -edge_triggered -rise_clock [all_clocks] -clock_pins] {
+  dict set rising [get_full_name $pin] 1
+}
+proc describe {label rank end side} {
+  set start_pin [get_property $end startpoint]
+  set start [get_full_name $start_pin]
+  set finish [get_full_name [get_property $end endpoint]]
+  set slack [number [get_property $end slack] "the slack of the path to $finish"]
+  set points [get_property $end points]
+  if {[llength $points] < 2} {
+    error "flat timing: the path to $finish has [llength $points] points"
+  }
+  if {[get_full_name [get_property [lindex $points 0] pin]] ne $start
+    || [get_full_name [get_property [lindex $points end] pin]] ne $finish} {
+    error "flat timing: the points of the path from $start do not run to $finish"
+  }
+
+  set arrival [number [get_property [lindex $points 0] arrival] "the arrival at $start"]
+  if {[get_property $start_pin is_port]} {
+    set launch none
+    set origin $arrival
+  } else {
+    set clock_pins {}
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start_pin] -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        lappend clock_pins $pin
+      }
+    }
+    if {[llength $clock_pins] != 1} {
+      error "flat timing: $start is launched by [llength $clock_pins] register clock pins"
+    }
+    set clock_pin [lindex $clock_pins 0]
+    set clock_name [get_full_name $clock_pin]
+    if {![dict exists $::rising $clock_name] || [llength [get_property $clock_pin clocks]] != 1} {
+      error "flat timing: $clock_name is no rising-edge register pin of a single clock"
+    }
+    set launch [number [get_property $clock_pin arrival_${side}_rise] "the clock arrival at $clock_name"]
+    if {$arrival <= $launch} {
+      error "flat timing: $start switches before its clock arrives at $clock_name"
+    }
+    set origin $launch
+  }
+
+  if {[$end is_check]} {
+    set clock_path [$end target_clk_path]
+    if {$clock_path eq "NULL"} {
+      error "flat timing: the check at $finish has no capture clock path"
+    }
+    set check_pin [get_full_name [get_property $end endpoint_clock_pin]]
+    set clock_name [get_full_name [get_property $clock_path pin]]
+    if {$clock_name ne $check_pin} {
+      error "flat timing: the capture clock of $finish ends at $clock_name, not at $check_pin"
+    }
+    set capture [number [get_property $clock_path arrival] "the clock arrival at $clock_name"]
+  } elseif {[$end is_output_delay] || [$end is_path_delay]} {
+    set capture none
+  } else {
+    error "flat timing: the path to $finish ends in no check, output delay or path delay"
+  }
+  if {$launch eq "none" || $capture eq "none"} {
+    set skew none
+  } else {
+    set skew [expr {$capture - $launch}]
+  }
+
+  # A point at a cell's output follows a cell arc, any other point a wire.
+  set previous $origin
+  set cells 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set largest -1.0
+  set index 0
+  foreach point $points {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    set time [number [get_property $point arrival] "the arrival at $name"]
+    set delay [expr {$time - $previous}]
+    set previous $time
+    if {$index == 0 && $launch eq "none"} {
+      incr index
+      continue
+    }
+    incr index
+    if {[get_property $pin is_port]} {
+      if {[get_property $pin direction] ne "output"} {
+        error "flat timing: input port $name is inside the path to $finish"
+      }
+      set arc wire
+      set master port
+    } else {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      switch [get_property $pin direction] {
+        output {
+          set arc cell
+        }
+        input {
+          set arc wire
+        }
+        default {
+          error "flat timing: $name on the path to $finish is neither input nor output"
+        }
+      }
+    }
+    if {$arc eq "cell"} {
+      incr cells
+      set cell_delay [expr {$cell_delay + $delay}]
+    } else {
+      set wire_delay [expr {$wire_delay + $delay}]
+    }
+    if {$delay > $largest} {
+      set largest $delay
+      set largest_pin $name
+      set largest_master $master
+      set largest_arc $arc
+    }
+  }
+  if {$largest < 0} {
+    error "flat timing: the path to $finish has no stage"
+  }
+
+  set from [level $start]
+  set to [level $finish]
+  if {$from eq $to} {
+    set crossing [expr {$from eq "top" ? "top" : "tile"}]
+  } elseif {$from eq "top"} {
+    set crossing top-to-tile
+  } elseif {$to eq "top"} {
+    set crossing tile-to-top
+  } else {
+    set crossing tile-to-tile
+  }
+
+  set fields [list slack_ps [format %.1f $slack] start $start end $finish \
+    launch_clock_ps [picoseconds $launch] capture_clock_ps [picoseconds $capture] skew_ps [picoseconds $skew] \
+    data_ps [format %.1f [expr {$previous - $origin}]] cells $cells \
+    cell_ps [format %.1f $cell_delay] wire_ps [format %.1f $wire_delay] \
+    largest_stage_ps [format %.1f $largest] largest_stage_pin $largest_pin \
+    largest_stage_cell $largest_master largest_stage_arc $largest_arc crosses $crossing]
+  return "${label}_path $rank [join $fields]"
+}
+
 tell "mode $mode"
 tell "corner $corner"
 tell "cells [llength [get_cells -hierarchical *]]"
@@ -115,9 +285,9 @@ foreach {side label} {max setup min hold} {
   tell [format "%s_wns_ps %.1f" $label $worst]
   tell [format "%s_tns_ps %.1f" $label [total_negative_slack -$side]]
   tell [format "%s_failing_endpoints %d" $label $failing]
-  foreach end [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] {
-    tell [format "%s_path %.1f %s %s" $label [get_property $end slack] \
-      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  set rank 0
+  foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 4] {
+    tell [describe $label [incr rank] $end $side]
   }
 }
 report_checks -path_delay min_max -group_path_count 10 -format full_clock_expanded \
