@@ -54,7 +54,7 @@ all: gds-tile views-tile reports-tile check-tile gds-top views-top check-top
 # tile
 TILE := $(BUILD)/polecat_tile
 TILE_SDC := constraints/polecat_tile.func.sdc constraints/polecat_tile.drivers.sdc
-TILE_LAYOUT := flow/open.tcl flow/polecat_tile.settings.tcl $(TILE_SDC)
+TILE_LAYOUT := flow/open.tcl scripts/design_checks.tcl flow/polecat_tile.settings.tcl $(TILE_SDC)
 
 synth-tile: $(TILE)/synth/polecat_tile.v
 floorplan-tile: $(TILE)/floorplan.odb
@@ -119,7 +119,7 @@ $(TILE)/reports/place_timing.txt: $(TILE)/stamps/place_timing
 # floorplan check of the placed tile
 check-tile: $(TILE)/reports/check_floorplan.txt
 	@cat $<
-$(TILE)/stamps/check: $(TILE)/placed.odb $(TILE)/floorplan.odb scripts/check_floorplan.tcl \
+$(TILE)/stamps/check: $(TILE)/placed.odb $(TILE)/floorplan.odb scripts/check_floorplan.tcl scripts/design_checks.tcl \
   flow/polecat_tile.settings.tcl FORCE
 	$(stamp)
 $(TILE)/reports/check_floorplan.txt: export CHECK_DB := $(TILE)/placed.odb

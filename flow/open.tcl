@@ -36,7 +36,8 @@ set_dont_use $::env(DONT_USE)
 if {![info exists sdc_files]} {
   set sdc_files [list constraints/$level.func.sdc constraints/$level.drivers.sdc]
 }
+source scripts/design_checks.tcl
 foreach sdc $sdc_files {
-  read_sdc $sdc
+  read_sdc_checked $sdc
 }
 source $::env(PLATFORM_DIR)/setRC.tcl

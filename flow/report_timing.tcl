@@ -4,6 +4,15 @@ source flow/open.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+# every endpoint constrained in functional mode
+set constrained [with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}]
+puts -nonewline $unconstrained
+if {!$constrained || [string trim $unconstrained] ne ""} {
+  set count "some"
+  regexp {There (?:are|is) ([0-9]+) unconstrained endpoint} $unconstrained -> count
+  error "$count unconstrained endpoints in functional mode, listed above"
+}
+
 # setup at SS with ideal clocks, the 20 worst endpoints in full
 set worst [worst_slack -max]
 set total [total_negative_slack -max]

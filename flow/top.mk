@@ -4,7 +4,7 @@
 TOP_TILE_LEF := $(TILE)/views/polecat_tile.lef
 TOP_TILE_LIB := $(TILE)/views/polecat_tile_ss.lib
 TOP_TILE_FAST_LIB := $(TILE)/views/polecat_tile_ff.lib
-TOP_LAYOUT := flow/top_settings.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
+TOP_LAYOUT := flow/top_settings.tcl scripts/design_checks.tcl $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB) $(TOP_TILE_FAST_LIB)
 
 $(TOP)/%: export SDC_FILES := $(TOP_SDC)
 $(TOP)/%: export TILE_LEF := $(TOP_TILE_LEF)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. scripts design_checks.tcl]
+
 # kit and inputs
 set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $::env(TECH_LEF)
@@ -132,7 +134,7 @@ proc read_libraries {{corners {}}} {
 proc read_constraints {} {
   global sdc_files
   foreach sdc $sdc_files {
-    read_sdc $sdc
+    read_sdc_checked $sdc
   }
 }
 

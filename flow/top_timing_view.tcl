@@ -23,7 +23,7 @@ read_db $build/final.odb
 # functional constraints alone, because a driving cell on the clock port
 # would enter every arc of the model
 set ::clock_tree_built 1
-read_sdc constraints/$top_name.func.sdc
+read_sdc_checked constraints/$top_name.func.sdc
 read_spef -corner $corner $views/$top_name.spef
 
 write_timing_model -corner $corner -library_name ${top_name}_$suffix $views/${top_name}_$suffix.lib

@@ -155,13 +155,22 @@ foreach net [$block getNets] {
   }
 }
 
-# macros
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    if {![info exists macro_orientations] || [$inst getOrient] ni $macro_orientations} {
-      miss "macro [$inst getName] placed [$inst getOrient]"
-    }
-  }
+# macros, on the rows' grid. the settings allow no orientation unless they
+# list some, so any macro in the tile is a miss until then.
+source scripts/design_checks.tcl
+set orientations [expr {[info exists macro_orientations] ? $macro_orientations : {}}]
+set halo [expr {[info exists macro_halo] ? $macro_halo : 0.0}]
+lassign [macro_problems $block $orientations $halo 1] macros problems
+tell "macros $macros"
+foreach problem $problems {
+  miss $problem
+}
+
+# supply pins and grid
+lassign [supply_problems $block] supply_pins problems
+tell "supply pins $supply_pins"
+foreach problem $problems {
+  miss $problem
 }
 
 # repeaters that a scan path may pass

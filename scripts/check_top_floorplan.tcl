@@ -34,20 +34,16 @@ set tiles [tile_instances]
 check {[llength $tiles] == $tile_count} "[llength $tiles] instances of $tile_master, not $tile_count"
 set columns {}
 foreach inst $tiles {
-  set name [$inst getName]
-  check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is [$inst getPlacementStatus], not fixed"
-  set box [$inst getBBox]
-  check {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]} \
-    "$name lies outside the die"
-  lappend columns [$box xMin]
-  foreach other $tiles {
-    if {$other eq $inst} {
-      continue
-    }
-    set other_box [$other getBBox]
-    check {[$box xMax] <= [$other_box xMin] || [$other_box xMax] <= [$box xMin] || [$box yMax] <= [$other_box yMin] || [$other_box yMax] <= [$box yMin]} \
-      "$name overlaps [$other getName]"
-  }
+  lappend columns [[$inst getBBox] xMin]
+}
+
+# Tiles stand in channels without rows, so they keep off the site grid and
+# the floorplan aligns their pins to the tracks instead, checked below.
+source [file join [file dirname [info script]] design_checks.tcl]
+lassign [macro_problems $block {R0 MY} $tile_halo 0] macros problems
+check {$macros == [llength $tiles]} "$macros block instances, [llength $tiles] of them tiles"
+foreach problem $problems {
+  check 0 $problem
 }
 set columns [lsort -integer -unique $columns]
 check {[llength $columns] == 2} "tiles stand in [llength $columns] columns, not 2"
@@ -261,6 +257,13 @@ if {[llength $supply_layers_used] > 0} {
   foreach layer [concat M1 M2 M7 $supply_layers] {
     check {$layer in $supply_layers_used} "the power grid has nothing on $layer"
   }
+}
+
+# supply pins and grid
+lassign [supply_problems $block] supply_pins problems
+check {$supply_pins > 0} "no supply pins"
+foreach problem $problems {
+  check 0 $problem
 }
 
 puts "$checks checks, $failures failed on $layout"

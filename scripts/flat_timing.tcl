@@ -38,7 +38,7 @@ link_design -hier $top_name
 
 set ::clock_tree_built 1
 foreach sdc $mode_sdc {
-  read_sdc $sdc
+  read_sdc_checked $sdc
 }
 # the linker names each copy of the tile's module after its instance
 set tiles {}
