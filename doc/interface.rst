@@ -130,6 +130,13 @@ Tile ports
 Every tile port that the tile reads is registered inside it.
 The reserved segment bits 63:43, quality bits 4:0, write data above bit 19 and ``scan_mode`` are not read.
 
+The unread ``scan_mode`` and ``cfg_wdata[31:20]`` are kept on purpose, so that the tile's port list stays the plan's and its configuration bus has the width of the block's own.
+The tile needs no ``scan_mode``, because its reset comes registered from the top and the tile has no reset synchroniser to bypass.
+Its widest register is 20 bits, so write data above bit 19 has no destination.
+Inside the tile these 13 inputs drive no cell, so they add no load and no timing path.
+At the top they cost one wire from the top's bus to each of the eight tiles, where global routing uses under 9% of the free tracks on every layer (``runs/clean_signoff.rst``).
+Removing them would change the tile's abstract and the plan's port list for no gain in timing or area.
+
 .. list-table::
    :header-rows: 1
 
