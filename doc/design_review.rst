@@ -130,3 +130,33 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - note
      - None: the deadline is set by the latest legal record. Closing a crossing as soon as all eight records are in would give 69 cycles on ordinary traffic.
      - bench ``workload`` and every run's bound check
+   * - N6
+     - The README's figures came from three runs at three commits, and the insertion from the block pin read 297 ps in the README and about 311 ps in the top's first record.
+     - minor
+     - Every figure in the README's table now comes from one clean ``make signoff`` at one commit, named once. The 311 ps was the clock tree stage's estimate (placement parasitics to the tile pins plus the tile model's insertion), and 297 ps is flat timing on extracted parasitics, which is the figure judged.
+     - ``runs/clean_signoff.rst``
+   * - N7
+     - The top's SLVT share was given after synthesis only, while the limit applies to the final layout, where the clock trunk, the strip's repeaters and the repair buffers are SLVT.
+     - minor
+     - The cell report runs on both routed levels and gives each level's final share and the block's: 10.7% in the tile, 10.3% in the top and 10.7% over the block, against 28%.
+     - ``make reports-tile cells-top``, in ``make signoff``; ``runs/clean_signoff.rst``
+   * - N8
+     - The block's placed instances were not given against the specification's 222,000.
+     - minor
+     - The top's cell report adds the block's totals from the tile's own report: 308,622 cells, 324,774 with taps and 2,206,145 with fill. The excess over the plan comes from the larger tile at four engines and the top's repair buffers.
+     - ``make cells-top``; ``runs/clean_signoff.rst``
+   * - N9
+     - The worst paths were described in one sentence.
+     - minor
+     - Flat timing lists the five worst setup paths at SS and the five worst hold paths at FF in each mode, with start, end, slack, clock skew, data delay split into cells and wires, the largest stage and whether the path crosses a tile's edge.
+     - ``make flat-timing-top``; ``runs/clean_signoff.rst``
+   * - N10
+     - The flow that CI runs through placement had no explicit check for an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
+     - serious
+     - The stages read the constraints so that an unmatched object stops them, the placed tile's timing report stops on an unconstrained endpoint, and both floorplan checks judge every hardened block's placement and every instance's supply pins. Each was seen to fail on a bad input.
+     - CI steps ``flow`` and ``floorplan-check``; ``make check-top``; ``runs/ci_failure_classes.rst``
+   * - N11
+     - The tile keeps inputs that no logic reads (``scan_mode``, ``cfg_wdata[31:20]``), and the top routes them to all eight tiles.
+     - note
+     - None: they keep the plan's tile port list and the block's bus width, drive no cell in the tile and cost one lightly used wire a tile each. The reason is given in ``doc/interface.rst``.
+     - sign-off ``design`` of the tile (unread inputs listed under ``[[allow]]``)

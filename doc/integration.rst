@@ -38,12 +38,12 @@ Views
    * - block netlist and parasitics
      - ``build/polecat_mtp/views/polecat_mtp.v``, ``polecat_mtp.spef``
      - the top's own wires, with the tiles as instances, one extraction for every corner
-
-The block's models hold its port arcs alone.
-The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
    * - block constraints
      - ``constraints/polecat_mtp.func.sdc``, ``polecat_mtp.shift.sdc``, ``polecat_mtp.drivers.sdc``
      - in ps and fF
+
+The block's models hold its port arcs alone.
+The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
 
 Clocks and resets
 -----------------

@@ -87,7 +87,6 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,031 (top's own cells)
-
    * - ``top_signoff_2``
      - ``1c209c9``
      - top
@@ -95,6 +94,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - +68.1
      - 0
      - +10.9
+     - 0
+     - 0
+     - 4,031 (top's own cells)
+   * - ``clean_signoff``
+     - ``1358e5e``
+     - tile
+     - clean ``make signoff``, SIGNOFF PASS
+     - +37.5
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 5,768
+   * - ``clean_signoff``
+     - ``1358e5e``
+     - top
+     - clean ``make signoff``, SIGNOFF PASS
+     - +68.1 (flat +32.5)
+     - 0
+     - +10.9 (flat +11.5)
      - 0
      - 0
      - 4,031 (top's own cells)
@@ -109,5 +128,7 @@ Records
 * ``top_signoff_2.rst``: the top's second whole run, on the passing tile.
 * ``power_window.rst``: the power workload measured over the traffic alone.
 * ``function.rst``: bench, coverage and mutant runs.
+* ``ci_failure_classes.rst``: the four classes of bad input that stop the flow in CI, each seen to fail.
+* ``clean_signoff.rst``: both levels from an empty build at one commit, both SIGNOFF PASS, with every own check.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.
