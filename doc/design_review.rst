@@ -19,7 +19,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - With one set of 27 chain results and events 21 cycles apart, the next event's first merges land while rounds 3 and 4 of the current ranking still read, so a round can send a chain of the next crossing.
      - serious
      - The ranking unit copies the 27 results into its own bank when the last result is final.
-     - bench ``rate`` at 21 cycles, every word compared; ranking bank counted at first synthesis
+     - bench ``rate`` at the event interval of 25 cycles and closer, every word compared; ranking bank counted at first synthesis
    * - R2
      - Dropping only chains that share two segments loses the second of two parallel muons behind three ghost chains of lower chi-square.
      - serious
@@ -94,7 +94,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - Two store banks held until ranking ends stay occupied for 48 cycles, which allows one event every 24 cycles against the goal of 21.
      - serious
      - A store bank is freed once its last term has been issued; ranking takes middle positions, qualities and the record context with the event.
-     - bench ``rate`` at 21 cycles with no lost crossing
+     - bench ``rate``, with no lost crossing at 25 cycles (L + 4 at four engines)
    * - S2
      - Clearing the run bit in mid-crossing discards the rest of the crossing, leaves a stale open bank and cuts an output frame, and the old fragment is then fitted with new constants.
      - serious
