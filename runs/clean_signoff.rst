@@ -366,6 +366,29 @@ The GDS stream-out, the pictures and the simulations are not listed.
    * - ``polecat_mtp/logs/scan_chains.log``
      - 1
 
+Checks added for this run, each seen to fail
+--------------------------------------------
+
+Each check below was run once on a scratch bad input that was not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failing line
+   * - starting utilisation in the tile's floorplan
+     - settings with the die 112.968 um wide
+     - ``starting utilisation 58.50% is more than 1 point from 57%``
+   * - block totals in the top's cell report
+     - a tile report with the line ``cells_slvt x3763``
+     - ``cell report: unread line 'cells_slvt x3763' in .../bad_cells.txt``
+   * - path lines of flat timing
+     - a point arrival read back as ``INF``
+     - ``flat timing: the arrival at u_tile_4/_53932_/Y is not a number: 'INF'``
+
+The four classes of bad input that stop the flow in CI are in ``ci_failure_classes.rst``.
+
 Not run
 -------
 
