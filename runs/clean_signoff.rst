@@ -392,7 +392,7 @@ The four classes of bad input that stop the flow in CI are in ``ci_failure_class
 Not run
 -------
 
-* The CI steps that ``make signoff`` leaves out: the model's unit tests, the regeneration of the test vectors, the equivalence of the placed tile with its RTL (``make equivalence-tile``) and the early sign-off of both levels. CI ran them at ``5a190a6`` and passed 11 of 11 steps.
+* The CI steps that ``make signoff`` leaves out: the model's unit tests, the regeneration of the test vectors, the equivalence of the placed tile with its RTL (``make equivalence-tile``) and the early sign-off of both levels. CI ran them in a fresh clone with an empty HOME at ``5a190a6`` (11 of 11 steps passed in 1,137 s) and again at ``49d874b`` (11 of 11 in 1,288 s).
 * The sizing synthesis at four, five and six engines (``runs/sizing.rst``).
 * Glitch power: the sign-off command's power check takes its activity from a simulation without cell delays.
 * No antenna check, because the kit has no antenna rules.
