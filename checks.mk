@@ -191,3 +191,12 @@ scan-check-top: $(SCAN_CHECK_TOP_NETLIST) $(TILE)/netlist/final.v $(TOP)/netlist
 	@grep -h "^scan check:\|^SCAN CHECK" $(CHECKS)/scan_check_top.log
 	@grep -qx "SCAN CHECK PASS" $(CHECKS)/scan_check_top.log \
 	  || { echo "scan-check-top: no pass line in $(CHECKS)/scan_check_top.log"; exit 1; }
+
+# Tables and drop maps of the integration notes, from both levels' sign-off
+# reports and the flat timing at SS, TT and FF. RUN names the run they come
+# from, for the tables' first line.
+.PHONY: integration-tables
+integration-tables: $(foreach corner,ss tt ff,$(TOP)/reports/flat_func_$(corner).txt) \
+  $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
+	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run the reports come from"; exit 1; }
+	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)"

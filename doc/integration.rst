@@ -45,47 +45,102 @@ Views
 The block's models hold its port arcs alone.
 The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` (926 ps) enters on the west edge at the middle channel.
 ``reg_clk`` (10 ns) is asynchronous to it and enters on the east edge with the register port.
-Both resets are asynchronous, active low, and are synchronised inside the block, so the integrator needs no reset sequencing between them.
-The insertion delay from the ``clk`` pin to the registers is held within 595 ps, which the receivers and the output framer are matched to.
+The insertion delay from the ``clk`` pin to any register is held within 595 ps, and the receivers and the output framer are matched to it.
 
-Port timing
------------
+Clock insertion
+~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
+The figures below come from flat timing of the routed block, both levels' netlists and parasitics read together, in functional mode at each corner.
+Insertion is the late rising arrival at each register's clock pin, derates included, counted from the block's clock pin.
+Clock gates are not counted as registers.
 
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - ``seg_valid``, ``seg_data``, ``seg_crossing``
-     - ``clk``
-     - input delay up to 380 ps
-   * - ``cand_valid``, ``cand_last``, ``cand_data``, ``cand_crossing``
-     - ``clk``
-     - output delay up to 425 ps
-   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - ``reg_clk``
-     - input delay up to 5 ns
-   * - ``reg_ack``, ``reg_rdata``
-     - ``reg_clk``
-     - output delay up to 5 ns
-   * - ``scan_in``, ``scan_out``
-     - ``clk`` or ``reg_clk`` in shift
-     - 4 ns at 10 ns shift clocks
+.. include:: integration_tables_clocks.rst
 
-Port delays count from the mean clock arrival at the block's port registers.
+The mean is the figure to use when the chip's tree is balanced to the block, because the port budgets below count from the mean arrival at the port registers.
+
+Reset
+-----
+
+Both resets are active low.
+Each asserts asynchronously, through its own ``reset_sync``, and is released synchronously after two edges of its own clock.
+``rst_n`` resets the core on ``clk`` and ``reg_rst_n`` resets the ``reg_clk`` side of the register port.
+The top passes the synchronised core reset to the tiles through one register, so all tiles leave reset on the same edge.
+No order is needed between the two resets, and either can be asserted alone (:doc:`interface` gives what each clears).
+
+Every functional flip-flop has a synchronous reset, so the clocks must run while a reset is low.
+The integrator must hold ``rst_n`` low for at least four rising edges of ``clk`` and ``reg_rst_n`` low for at least two rising edges of ``reg_clk``.
+The reset reaches the tiles' flip-flops on the third edge, through the register that feeds the tiles and the tile's own reset register, and the fourth edge is margin.
+During reset ``scan_en`` and ``scan_mode`` must be held at 0 and ``reg_req`` low.
+A request held high through the reset is taken once the reset ends.
+The segment inputs need no care, because the run bit is clear after reset and no crossing is admitted until it is set.
+
+In test mode (``scan_mode`` at 1) each ``reset_sync`` passes its reset pin straight through, so the tester drives both resets directly.
+The synchronisers' flip-flops are the only ones with an asynchronous reset and they are not on any scan chain.
+
+Port budgets
+------------
+
+All functional ports are registered in the top.
+Input and output delays count from the mean clock arrival at the block's port registers.
+The table gives the constraints as sign-off reads them at SS, with the driving cells and loads that sign-off puts on the ports.
+In shift mode every port takes 4 ns of the 10 ns shift cycle on each side.
+
+.. include:: integration_tables_ports.rst
+
+Pin map
+-------
+
+Signal pins sit on M3 to M6 at the die edge.
+Segment pins are on the south edge, candidate pins on the north edge and the register, scan, reset and test pins on the east edge in its middle.
+The bits of a bus are spread over two layers as the pin placer chose, so the LEF gives the layer of each pin.
+
+.. include:: integration_tables_pins.rst
 
 Power
 -----
 
-Supply enters only from the package's bump array at a 50 um pitch, VDD and VSS alternating in a checkerboard.
-M9 (vertical) and M8 (horizontal) straps run under the bumps, M7 straps cross the tiles and land on their M6 straps.
+Supply enters only from the package's bump array, VDD and VSS alternating in a checkerboard.
+M9 (vertical) and M8 (horizontal) straps cover the die at a 10 um pitch, VDD and VSS alternating, so that every pad lands on two straps of its own rail.
+M7 straps cross the tiles and land on the tiles' M6 straps.
 The static drop limit is 3% per rail at 1.25 times the full-occupancy power, shared as 0.5% in the tiles and 2.5% in the top grid.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+Each level is analysed on its own, with ideal supplies at its feed points.
+The tile is fed at its M6 supply pins and the top at points on the M9 straps under the bump pads of each rail.
+
+.. include:: integration_tables_power.rst
+
+Drop maps
+~~~~~~~~~
+
+Each picture shows the worst static drop of each rail in every bin of the die, from the node voltages of the sign-off analysis.
+VSS is drawn as the rise above ground.
+In the top's map each tile is a single node, through which the top's analysis draws the tile's power, so the tile areas are otherwise empty.
+Both pictures are drawn by ``scripts/integration_tables.py`` with the tables above.
+
+.. figure:: ../runs/polecat_tile_ir.png
+
+   Static drop of the tile, VDD and VSS
+
+.. figure:: ../runs/polecat_mtp_ir.png
+
+   Static drop of the top, VDD and VSS, with the tiles as single nodes
+
+Bumps
+-----
+
+The bump array is centred on the die.
+Each pad must contact only the two M9 straps of its own rail, because straps of the other rail also run under it.
+Sign-off feeds each rail at points spaced along those straps within the pad.
+
+.. include:: integration_tables_bumps.rst
 
 Bring-up
 --------
@@ -104,5 +159,42 @@ Scan
 ----
 
 Each tile has four chains on ``clk``, and the top has one on ``clk`` and one on ``reg_clk``.
-``scan_mode`` bypasses the reset synchronisers and ``scan_en`` opens every clock gate.
+Block scan bit 4 k + i is chain i of tile k, bit 32 is the top's ``clk`` chain and bit 33 its ``reg_clk`` chain.
+The tiles' chains pass through the top without a flip-flop, through repeaters in the channels.
+``scan_en`` opens every clock gate and ``scan_mode`` bypasses the reset synchronisers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` at 926 ps, ``reg_clk`` at 10 ns
+   * - shift
+     - 1
+     - 1
+     - both at 10 ns
+   * - capture
+     - 0
+     - 1
+     - both at 10 ns
+
 The kit's scan flip-flops have only an inverted output, so a chain inverts at each stage, and the tester's expected data alternates in polarity along a chain.
+The inversion count of a chain includes the inverting repeaters, so an odd count means that the data leaves a chain inverted.
+
+.. include:: integration_tables_scan.rst
+
+What rests on estimates
+-----------------------
+
+* The top's power and IR drop take each tile's power from the tile's own run (``power.macro_mw`` in the top's sign-off file), because the tile's Liberty carries no power. A change in the tile's activity is seen at the top only when that figure is updated.
+* The activity comes from a simulation without cell delays, so glitch power is left out of both levels.
+* The workload's power is taken over the traffic window of one bench run at full occupancy, at TT. The limit holds at 1.25 times it, and no other workload or corner is analysed.
+* The IR drop is static. Dynamic drop and the package's resistance and inductance are not analysed, and every feed point is an ideal supply.
+* The top's IR analysis sees each tile as a single node, so the drop inside a tile is the tile's own analysis, added to the top's worst drop.
+* The feed points assume a 16 um pad for the bumps. The package's real bump and pad sizes must be checked against the feed points.
+* Clock insertion and port budgets come from the block's own extraction. The chip's tree and the package are outside them.

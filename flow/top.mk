@@ -162,8 +162,10 @@ $(TOP)/views/polecat_mtp.lef: $(TOP)/views/polecat_mtp_ss.lib
 	@test -s $@
 
 # Flat timing of both levels in a session for each mode and corner: setup
-# at SS, hold at SS and FF, with clock insertion and skew from each.
-FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+# at SS, hold at SS and FF, with clock insertion and skew from each. The
+# functional run at TT gives the typical insertion for the integrator.
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff func_tt
+flat_corner_names := ss=slow tt=typical ff=fast
 flat_mode = $(word 1,$(subst _, ,$*))
 flat_corner = $(word 2,$(subst _, ,$*))
 flat-timing-top: $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_$(run).txt)
@@ -171,10 +173,10 @@ flat-timing-top: $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_$(run).txt)
 
 .PRECIOUS: $(TOP)/stamps/flat_%
 $(TOP)/stamps/flat_%: $(TOP_VIEWS) $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.spef \
-  $(TILE)/views/polecat_tile_ff.spef constraints/polecat_mtp.shift.sdc scripts/flat_timing.tcl $(TOP_LAYOUT) FORCE
+  $(TILE)/views/polecat_tile_ff.spef $(TILE)/views/polecat_tile_tt.spef constraints/polecat_mtp.shift.sdc scripts/flat_timing.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/reports/flat_%.txt: export FLAT_MODE = $(flat_mode)
-$(TOP)/reports/flat_%.txt: export FLAT_CORNER = $(if $(filter ss,$(flat_corner)),slow,fast)
+$(TOP)/reports/flat_%.txt: export FLAT_CORNER = $(patsubst $(flat_corner)=%,%,$(filter $(flat_corner)=%,$(flat_corner_names)))
 $(TOP)/reports/flat_%.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
 $(TOP)/reports/flat_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$(flat_corner).spef
 $(TOP)/reports/flat_%.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v

@@ -10,7 +10,7 @@ set report_file $::env(FLAT_REPORT)
 if {$mode ni {func shift}} {
   error "flat timing: no mode $mode"
 }
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typical fast}} {
   error "flat timing: no corner $corner"
 }
 set mode_sdc [list constraints/$top_name.$mode.sdc constraints/$top_name.drivers.sdc]
@@ -326,7 +326,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   lappend sinks($name) [list [expr {[arrival $pin] - $source($name)}] [get_full_name $pin]]
 }
 
-# block: every register from its clock's port
+# block: every register from its clock's port, with the mean in a file of its own
+set insertion [open [file rootname $report_file]_insertion.txt w]
 foreach name [lsort [array names sinks]] {
   if {![llength $sinks($name)]} {
     error "flat timing: no register is clocked by $name"
@@ -335,6 +336,12 @@ foreach name [lsort [array names sinks]] {
   lassign [lindex $sorted 0] earliest earliest_pin
   lassign [lindex $sorted end] latest latest_pin
   set skew [expr {$latest - $earliest}]
+  set total 0.0
+  foreach entry $sorted {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  puts $insertion [format "%s registers %d min_ps %.1f mean_ps %.1f max_ps %.1f" $name [llength $sorted] \
+    $earliest [expr {$total / [llength $sorted]}] $latest]
   tell [format "%s_registers %d" $name [llength $sorted]]
   tell [format "%s_insertion_ps %.1f %s" $name $latest $latest_pin]
   tell [format "%s_earliest_ps %.1f %s" $name $earliest $earliest_pin]
@@ -346,6 +353,8 @@ foreach name [lsort [array names sinks]] {
     miss [format "%s skew %.1f ps over the block, over %d ps" $name $skew $block_skew_limit]
   }
 }
+
+close $insertion
 
 # tiles: the top's tree to each clock pin, and each tile's own tree behind it
 set pin_arrivals {}
