@@ -276,3 +276,4 @@ clean:
 
 include flow/top.mk
 include checks.mk
+include flow/handoff.mk

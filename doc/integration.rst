@@ -8,42 +8,61 @@ The chip integrator receives the block GDS, its LEF and Liberty views, the netli
 Views
 -----
 
+``make handoff`` copies the views of both levels into ``build/handoff/polecat_tile/`` and ``build/handoff/polecat_mtp/``, each with a ``MANIFEST.rst`` that gives every file's content and sha256.
+The DEF and database of each level stay in ``build/polecat_tile/`` and ``build/polecat_mtp/``.
+
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Path after ``make``
+     - Path under ``build/handoff/``
      - Notes
-   * - tile GDS, DEF and database
-     - ``build/polecat_tile/final.gds``, ``final.def``, ``final.odb``
+     - Checked against
+   * - tile GDS
+     - ``polecat_tile/polecat_tile.gds``
      - routed on M1 to M6, power pins on the M6 straps
+     - design rule and LVS checks of sign-off
    * - tile abstract
-     - ``build/polecat_tile/views/polecat_tile.lef``
+     - ``polecat_tile/polecat_tile.lef``
      -
+     - the top's placement and routing over it
    * - tile timing models
-     - ``build/polecat_tile/views/polecat_tile_{ss,tt,ff}.lib``
+     - ``polecat_tile/polecat_tile_{ss,tt,ff}.lib``
      - each corner written in a session of its own, from the functional constraints without driving cells
+     - SS (setup) and FF (hold) against the tile netlist and SPEF, at the tile's boundary and at every pin of the eight tiles in the top, in ``model_check_tile.txt``. TT is not compared.
    * - tile netlist and parasitics
-     - ``build/polecat_tile/views/polecat_tile.v``, ``polecat_tile_{ss,tt,ff}.spef``
+     - ``polecat_tile/polecat_tile.v``, ``polecat_tile_{ss,tt,ff}.spef``
      -
-   * - block GDS, DEF and database
-     - ``build/polecat_mtp/final.gds``, ``final.def``, ``final.odb``
-     - signals on M1 to M7, M8 and M9 power only
-   * - block abstract
-     - ``build/polecat_mtp/views/polecat_mtp.lef``
-     -
-   * - block timing models
-     - ``build/polecat_mtp/views/polecat_mtp_{ss,tt,ff}.lib``
-     - each corner in a session of its own, over the tile models of that corner, from the functional constraints without driving cells
-   * - block netlist and parasitics
-     - ``build/polecat_mtp/views/polecat_mtp.v``, ``polecat_mtp.spef``
-     - the top's own wires, with the tiles as instances, one extraction for every corner
-   * - block constraints
-     - ``constraints/polecat_mtp.func.sdc``, ``polecat_mtp.shift.sdc``, ``polecat_mtp.drivers.sdc``
+     - flat timing of both levels at SS and FF
+   * - tile constraints
+     - ``polecat_tile/polecat_tile.{func,shift,drivers}.sdc``
      - in ps and fF
+     - sign-off timing in modes func and shift
+   * - block GDS
+     - ``polecat_mtp/polecat_mtp.gds``
+     - signals on M1 to M7, M8 and M9 power only
+     - design rule and LVS checks of sign-off
+   * - block abstract
+     - ``polecat_mtp/polecat_mtp.lef``
+     -
+     - not checked
+   * - block timing models
+     - ``polecat_mtp/polecat_mtp_{ss,tt,ff}.lib``
+     - each corner in a session of its own, over the tile models of that corner, from the functional constraints without driving cells
+     - SS (setup) and FF (hold) against flat timing of both levels at every block port, in ``model_check_block.txt``. TT is not compared.
+   * - block netlist and parasitics
+     - ``polecat_mtp/polecat_mtp.v``, ``polecat_mtp_{ss,tt,ff}.spef``
+     - the top's own wires, with the tiles as instances. ASAP7 has one set of extraction rules, so the three files hold the same parasitics
+     - flat timing of both levels at SS and FF
+   * - block constraints
+     - ``polecat_mtp/polecat_mtp.{func,shift,drivers}.sdc``
+     - in ps and fF
+     - sign-off timing in modes func and shift
 
 The block's models hold its port arcs alone.
 The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
+The block model can be optimistic by up to 10 ps at a port, so the integrator must keep 10 ps of setup and hold margin on every path through the block's ports.
+The reset inputs ``rst_n`` and ``reg_rst_n`` must be timed against the block's own constraints, because their recovery arcs in the model hold the clock insertion that the constraints ignore.
 
 Clocks and resets
 -----------------
