@@ -45,7 +45,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 .DELETE_ON_ERROR:
 .PHONY: all synth-tile floorplan-tile scan-tile power-grid-tile taps-tile global-place-tile \
   stitch-tile place-tile timing-tile check-tile ci-flow sizing-tile synth-top clean FORCE \
-  clock-tree-tile post-cts-tile global-route-tile route-tile final-tile gds-tile views-tile \
+  clock-tree-tile post-cts-tile global-route-tile route-tile eco-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
 
 # both levels to GDS with every hand-off view
@@ -147,6 +147,7 @@ clock-tree-tile: $(TILE)/clock_tree.odb
 post-cts-tile: $(TILE)/post_cts.odb
 global-route-tile: $(TILE)/global_route.odb
 route-tile: $(TILE)/route.odb
+eco-tile: $(TILE)/eco.odb
 final-tile: $(TILE)/final.odb
 gds-tile: $(TILE)/final.gds
 TILE_VIEWS := $(foreach corner,ss tt ff,$(TILE)/views/polecat_tile_$(corner).lib) \
@@ -177,7 +178,17 @@ $(TILE)/route.odb: $(TILE)/stamps/detail_route
 	$(call layout,polecat_tile,flow/detail_route.tcl,$(TILE)/logs/detail_route.log)
 	@grep -h "^routing:" $(TILE)/logs/detail_route.log
 
-$(TILE)/stamps/finish: $(TILE)/route.odb flow/finish.tcl $(TILE_LAYOUT) FORCE
+# Repair on the extracted wires into a copy of the routed tile, after the
+# edits of ECO_CHANGE_TILE if it names a file of them.
+ECO_CHANGE_TILE ?=
+$(TILE)/stamps/eco: $(TILE)/route.odb flow/eco.tcl scripts/eco_steps.tcl $(ECO_CHANGE_TILE) $(TILE_LAYOUT) FORCE
+	$(stamp)
+$(TILE)/eco.odb: export ECO_CHANGE := $(ECO_CHANGE_TILE)
+$(TILE)/eco.odb: $(TILE)/stamps/eco
+	$(call layout,polecat_tile,flow/eco.tcl,$(TILE)/logs/eco.log)
+	@grep -h "^eco" $(TILE)/logs/eco.log
+
+$(TILE)/stamps/finish: $(TILE)/eco.odb flow/finish.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)
 $(TILE)/final.odb: $(TILE)/stamps/finish
 	$(call layout,polecat_tile,flow/finish.tcl,$(TILE)/logs/finish.log)

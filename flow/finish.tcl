@@ -1,4 +1,4 @@
-set input $::env(BUILD_DIR)/route.odb
+set input $::env(BUILD_DIR)/eco.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl

@@ -12,7 +12,7 @@ $(TOP)/%: export TILE_LIB := $(TOP_TILE_LIB)
 $(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
 .PHONY: floorplan-top scan-top power-grid-top global-place-top stitch-top place-top timing-top \
-  bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top final-top gds-top \
+  bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top eco-top final-top gds-top \
   views-top cells-top flat-timing-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
@@ -92,6 +92,7 @@ clock-tree-top: $(TOP)/clock_tree.odb
 post-cts-top: $(TOP)/post_cts.odb
 global-route-top: $(TOP)/global_route.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
 $(TOP)/stamps/clock_tree: $(TOP)/placed.odb flow/top_clock_tree.tcl $(TOP_LAYOUT) FORCE
@@ -118,7 +119,16 @@ $(TOP)/route.odb: $(TOP)/stamps/detail_route
 	$(call layout,polecat_mtp,flow/top_detail_route.tcl,$(TOP)/logs/detail_route.log)
 	@grep -h "^routing:" $(TOP)/logs/detail_route.log
 
-$(TOP)/stamps/finish: $(TOP)/route.odb flow/top_finish.tcl $(TOP_LAYOUT) FORCE
+# repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set
+ECO_CHANGE_TOP ?=
+$(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/eco.odb: export ECO_CHANGE := $(ECO_CHANGE_TOP)
+$(TOP)/eco.odb: $(TOP)/stamps/eco
+	$(call layout,polecat_mtp,flow/top_eco.tcl,$(TOP)/logs/eco.log)
+	@grep -h "^eco" $(TOP)/logs/eco.log
+
+$(TOP)/stamps/finish: $(TOP)/eco.odb flow/top_finish.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/stamps/finish
 	$(call layout,polecat_mtp,flow/top_finish.tcl,$(TOP)/logs/finish.log)

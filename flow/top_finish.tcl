@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] top_settings.tcl]
 
 set ::clock_tree_built 1
 read_libraries {slow fast}
-read_db $build/route.odb
+read_db $build/eco.odb
 read_constraints
 
 filler_placement $filler_cells

@@ -1,0 +1,279 @@
+# instances, placements, net pins and wires of the block, by name
+proc layout_state {} {
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set masters $name [[$inst getMaster] getName]
+    dict set places $name [concat [$inst getLocation] [$inst getOrient]]
+  }
+  set pins [dict create]
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins $name [lsort $terms]
+    dict set wires $name [wire_signature $net]
+  }
+  return [dict create masters $masters places $places pins $pins wires $wires]
+}
+
+# length, shape count and extent of a net's detailed wire, empty for none
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# instances added, removed, resized and moved between two states
+proc instance_changes {before after} {
+  set old [dict get $before masters]
+  set new [dict get $after masters]
+  set changes [dict create added {} removed {} resized {} moved {} masters {}]
+  dict for {name master} $new {
+    if {![dict exists $old $name]} {
+      dict lappend changes added $name
+      dict set changes masters $name $master
+    } elseif {[dict get $old $name] ne $master} {
+      dict lappend changes resized $name
+      dict set changes masters $name "[dict get $old $name] to $master"
+    } elseif {[dict get $before places $name] ne [dict get $after places $name]} {
+      dict lappend changes moved $name
+      dict set changes masters $name $master
+    }
+  }
+  dict for {name master} $old {
+    if {![dict exists $new $name]} {
+      dict lappend changes removed $name
+      dict set changes masters $name $master
+    }
+  }
+  return $changes
+}
+
+# nets whose pins changed, were added or sit on a changed instance
+proc touched_nets {before after changes} {
+  set nets {}
+  dict for {name terms} [dict get $after pins] {
+    if {![dict exists $before pins $name] || [dict get $before pins $name] ne $terms} {
+      lappend nets $name
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name [concat [dict get $changes resized] [dict get $changes moved]] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# nets routed again, and those the router moved to make way for them
+proc changed_wires {before after touched} {
+  set nets {}
+  dict for {name signature} [dict get $after wires] {
+    if {![dict exists $before wires $name] || [dict get $before wires $name] ne $signature} {
+      lappend nets $name
+    }
+  }
+  foreach name $touched {
+    if {[dict exists $after wires $name]} {
+      lappend nets $name
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Only new, resized and moved cells may be legalised, so every other placed
+# cell is held FIRM for detailed placement and then given its status back.
+proc place_changed_cells {free} {
+  set movable [dict create]
+  foreach name $free {
+    dict set movable $name 1
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  set failed [catch {detailed_placement} result options]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    return -options $options $result
+  }
+}
+
+# One round behind a repair: the cells that changed since the state at its
+# start are placed, the wires of their nets go and those nets are routed
+# again. Returns the nets routed again.
+proc place_and_route {start route_args congestion} {
+  set changes [instance_changes $start [layout_state]]
+  place_changed_cells [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]]
+  set placed [layout_state]
+  set touched [touched_nets $start $placed [instance_changes $start $placed]]
+  foreach name $touched {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $congestion
+  set overflow [violation_count $congestion]
+  if {$overflow} {
+    error "eco: global routing left $overflow congested gcell edges, listed in $congestion"
+  }
+  route_again $route_args
+  return $touched
+}
+
+# true while any check fails outright at SS or FF. Rounds aimed at the
+# margins alone were seen to trade slack back and forth at the top.
+proc timing_fails {figures} {
+  foreach key {setup_slow hold_slow hold_fast} {
+    if {[dict get $figures $key] < 0} {
+      return 1
+    }
+  }
+  return [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0}]
+}
+
+# a figure that ends below zero and below where it started
+proc timing_losses {before after} {
+  set losses {}
+  foreach key {setup_slow hold_slow hold_fast} {
+    set value [dict get $after $key]
+    if {$value < 0 && $value < [dict get $before $key]} {
+      lappend losses [format "%s %.1f ps" $key $value]
+    }
+  }
+  foreach key {slew capacitance fanout} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      lappend losses "[dict get $after $key] $key violations"
+    }
+  }
+  return $losses
+}
+
+# extraction of the routed wires, timed at SS and FF
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set figures [dict create \
+    setup_slow [worst_slack -max -corner slow] \
+    hold_slow [worst_slack -min -corner slow] \
+    hold_fast [worst_slack -min -corner fast] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  foreach key {setup_slow hold_slow hold_fast} {
+    set value [dict get $figures $key]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      error "eco: no path is timed for $key"
+    }
+  }
+  return $figures
+}
+
+proc timing_line {label figures} {
+  return [format "eco %s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew, %d capacitance, %d fanout violations" \
+    $label [dict get $figures setup_slow] [dict get $figures hold_slow] [dict get $figures hold_fast] \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+}
+
+# lines of a router report that open a violation
+proc violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set count 0
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+
+# detailed routing of the nets left without wires. A pin that the router
+# finds no access point for (DRT-1231) has been seen on nets that the edit
+# never touched, so their wires go too and the route runs once more.
+proc route_again {route_args} {
+  if {![catch {with_output_to_variable messages {detailed_route {*}$route_args}} result options]} {
+    puts -nonewline $messages
+    return
+  }
+  puts -nonewline $messages
+  if {![regexp {DRT-1231} "$messages $result"]} {
+    return -options $options $result
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split "$messages\n$result" \n] {
+    if {![regexp {DRT-1231} $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s,;:'"()]+} $line] {
+      set net [$block findNet [string trim $word .]]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "eco: the router stopped on DRT-1231 and names no net: $result"
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: wire of [$net getName] removed for DRT-1231"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+proc write_eco_report {file summary change before after changes rerouted routing} {
+  set report [open $file w]
+  puts $report $summary
+  puts $report "change script: [expr {$change eq "" ? "none" : $change}]"
+  puts $report $routing
+  puts $report ""
+  puts $report [format "%-8s %10s %10s %10s %6s %6s %6s" "" "setup SS" "hold SS" "hold FF" slew cap fanout]
+  foreach {label figures} [list before $before after $after] {
+    puts $report [format "%-8s %10.1f %10.1f %10.1f %6d %6d %6d" $label \
+      [dict get $figures setup_slow] [dict get $figures hold_slow] [dict get $figures hold_fast] \
+      [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  }
+  puts $report ""
+  foreach kind {added resized removed moved} {
+    foreach name [lsort -dictionary [dict get $changes $kind]] {
+      puts $report "$kind $name [dict get $changes masters $name]"
+    }
+  }
+  foreach name [lsort -dictionary $rerouted] {
+    puts $report "rerouted $name"
+  }
+  close $report
+}
