@@ -362,12 +362,14 @@ Uncertainty is 28 ps for setup and 10 ps for hold.
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV.
 The modes are ``func`` and ``shift``.
 In ``shift`` both clock pins run at 10 ns, ``scan_en`` and ``scan_mode`` are 1 and only shift paths are timed.
+Capture runs at the shift clocks with ``scan_en`` 0 and ``scan_mode`` 1, and is not timed as a mode of its own.
 
 Each reset asserts asynchronously and is released through a ``reset_sync`` of its own domain.
 The top releases the tiles' ``rst_n`` from a registered copy of its synchronised core reset, so all tiles leave reset on the same cycle.
 Every functional flip-flop has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one.
 The reset synchronisers are the only asynchronous-reset flip-flops and stay off the scan chains.
 In test mode (``scan_mode`` 1) each synchroniser passes its reset pin straight through.
+Because the functional flip-flops reset synchronously, the clocks must run while a reset is low: ``rst_n`` must stay low for at least four rising edges of ``clk`` and ``reg_rst_n`` for at least two of ``reg_clk``. The core reset reaches the tiles' flip-flops on the third edge.
 Clock gates are ICG cells behind ``clock_gate`` with the test enable tied to ``scan_en``.
 The store banks, the ranking bank, the result array, the table and the configuration registers are gated.
 
@@ -407,7 +409,7 @@ The tile grid is M1 and M2 rails under M5 and M6 straps.
 The M6 straps (0.288 um at a 5.4 um pitch) are the tile's supply pins.
 The M5 straps (0.12 um at a 1.8 um pitch) stand at a third of the kit's usual pitch, because the drop from a rail to the next M5 strap sets most of the tile's drop, and each VDD and VSS pair still leaves 30 of the 37 M5 tracks of a pitch to signals.
 
-The top carries M7 straps (0.544 um at a 10.24 um pitch) across the tiles, landing on the tiles' M6 straps, and M8 (horizontal) and M9 (vertical) straps (1.6 um at a 10 um pitch) in pairs around each bump row and column.
+The top carries M7 straps (0.544 um at a 10.24 um pitch) across the tiles, landing on the tiles' M6 straps, and M8 (horizontal) and M9 (vertical) straps of 1.6 um over the whole die, each rail at a 10 um pitch and the two rails 5 um apart, so that two straps of each rail run under every pad.
 The bumps form a 7 x 7 array at a 50 um pitch, VDD where the column and row numbers add to an even number, with pads taken as 16 um.
 Sign-off feeds each rail at four points on each of the two M9 straps under every pad of that rail, 392 points in all.
 The limit of 3% per rail at 1.25 times the full-occupancy power is shared as 0.5% in the tile and 2.5% in the top, which is 0.4% and 2.0% at the workload's own power.
