@@ -20,7 +20,7 @@ set route_args [list -bottom_routing_layer [lindex $signal_layers 0] -top_routin
 # is broken: with the 10% margin it buffered about 80 channel nets at the top,
 # whose routes came out longer than estimated, and cost 25 ps of setup.
 proc repair {figures} {
-  global setup_margin hold_margin scan_enable
+  global setup_margin hold_margin
   if {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0} {
     repair_design
   }
@@ -31,13 +31,13 @@ proc repair {figures} {
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   }
 
-  # the scan enable tree, with its constant lifted as in global routing
-  unset_case_analysis [get_ports $scan_enable]
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design
+  # the scan trees, with their constants lifted
+  if {[lifted_violations]} {
+    upsize_scan_tree_drivers $::build/reports/eco_scan_trees.rpt
   }
-  set_case_analysis 0 [get_ports $scan_enable]
 }
+
+set eco_case_ports [list $scan_enable]
 
 set before [layout_state]
 set timing_before [extracted_timing $build/eco.spef]

@@ -35,7 +35,14 @@ proc repair {figures} {
   if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin} {
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
   }
+
+  # the scan trees, with their constants lifted
+  if {[lifted_violations]} {
+    upsize_scan_tree_drivers $::build/reports/eco_scan_trees.rpt
+  }
 }
+
+set eco_case_ports {scan_en scan_mode}
 
 set before [layout_state]
 set timing_before [extracted_timing $build/eco.spef]

@@ -153,7 +153,8 @@ proc timing_fails {figures} {
       return 1
     }
   }
-  return [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0}]
+  return [expr {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] \
+    + [dict get $figures scan_trees] > 0}]
 }
 
 # a figure that ends below zero and below where it started
@@ -165,12 +166,72 @@ proc timing_losses {before after} {
       lappend losses [format "%s %.1f ps" $key $value]
     }
   }
-  foreach key {slew capacitance fanout} {
+  foreach key {slew capacitance fanout scan_trees} {
     if {[dict get $after $key] > [dict get $before $key]} {
       lappend losses "[dict get $after $key] $key violations"
     }
   }
   return $losses
+}
+
+# slew and load misses with the test constants lifted, which sign-off judges
+# in every mode
+proc lifted_violations {} {
+  set ports [get_ports $::eco_case_ports]
+  unset_case_analysis $ports
+  set count [lifted_count]
+  set_case_analysis 0 $ports
+  return $count
+}
+
+# Drivers of the scan trees' nets that break a slew or load limit are sized
+# up a step at a time, and nothing else is touched: design repair on the
+# routed top also buffers long nets into the tiles, which cost 80 ps of setup.
+set eco_buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc upsize_scan_tree_drivers {report} {
+  set ports [get_ports $::eco_case_ports]
+  unset_case_analysis $ports
+  for {set pass 1} {$pass <= 4 && [lifted_count] > 0} {incr pass} {
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    set channel [open $report]
+    set drivers [dict create]
+    while {[gets $channel line] >= 0} {
+      if {![string match "*VIOLATED*" $line]} {
+        continue
+      }
+      regexp {^\s*(\S+)} $line -> name
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        error "eco: no single pin $name in a line of $report"
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        error "eco: the net of $name has no driving cell to size up"
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    close $channel
+    foreach name [dict keys $drivers] {
+      set master [get_property [get_cells $name] ref_name]
+      if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+        error "eco: $name ($master) drives a scan tree net over its limit and is no buffer"
+      }
+      set step [lsearch -exact $::eco_buffer_steps $size]
+      if {$step < 0 || $step == [llength $::eco_buffer_steps] - 1} {
+        error "eco: $name ($master) cannot be sized up"
+      }
+      replace_cell $name [lindex $::eco_buffer_steps [expr {$step + 1}]]$flavour
+    }
+  }
+  set remaining [lifted_count]
+  set_case_analysis 0 $ports
+  if {$remaining} {
+    error "eco: $remaining slew and load misses remain in the scan trees"
+  }
+}
+
+proc lifted_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 # extraction of the routed wires, timed at SS and FF
@@ -186,6 +247,7 @@ proc extracted_timing {spef} {
     slew [sta::max_slew_violation_count] \
     capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
+  dict set figures scan_trees [lifted_violations]
   foreach key {setup_slow hold_slow hold_fast} {
     set value [dict get $figures $key]
     if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -196,9 +258,9 @@ proc extracted_timing {spef} {
 }
 
 proc timing_line {label figures} {
-  return [format "eco %s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew, %d capacitance, %d fanout violations" \
+  return [format "eco %s: setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF, %d slew, %d capacitance, %d fanout violations, %d in the scan trees" \
     $label [dict get $figures setup_slow] [dict get $figures hold_slow] [dict get $figures hold_fast] \
-    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] [dict get $figures scan_trees]]
 }
 
 # lines of a router report that open a violation
@@ -260,11 +322,12 @@ proc write_eco_report {file summary change before after changes rerouted routing
   puts $report "change script: [expr {$change eq "" ? "none" : $change}]"
   puts $report $routing
   puts $report ""
-  puts $report [format "%-8s %10s %10s %10s %6s %6s %6s" "" "setup SS" "hold SS" "hold FF" slew cap fanout]
+  puts $report [format "%-8s %10s %10s %10s %6s %6s %6s %6s" "" "setup SS" "hold SS" "hold FF" slew cap fanout scan]
   foreach {label figures} [list before $before after $after] {
-    puts $report [format "%-8s %10.1f %10.1f %10.1f %6d %6d %6d" $label \
+    puts $report [format "%-8s %10.1f %10.1f %10.1f %6d %6d %6d %6d" $label \
       [dict get $figures setup_slow] [dict get $figures hold_slow] [dict get $figures hold_fast] \
-      [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+      [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout] \
+      [dict get $figures scan_trees]]
   }
   puts $report ""
   foreach kind {added resized removed moved} {
