@@ -1,7 +1,8 @@
 Timing models against flat timing
 =================================
 
-The run used the build of commit ``1358e5e``.
+The figures come from ``make handoff`` in the release 1.0 build of commit ``55621d5`` (``runs/release_1_0.rst``).
+The check was first run on the build of commit ``1358e5e``, before the ECO stage. Its worst differences were within 0.5 ps of these, apart from the reset ports, whose figure follows the clock insertion.
 Each timing model was timed as one cell in a wrapper netlist with the level's own port names, and the same ports were timed on the netlist and SPEF the model was written from.
 Setup was compared at SS and hold at FF, each corner and view in a session of its own, with the level's functional constraints and its drivers file.
 ``make handoff`` runs the comparison as ``model-check`` and writes ``build/handoff/model_check_block.txt`` and ``model_check_tile.txt``.
@@ -27,13 +28,14 @@ Results
 
 .. code-block:: text
 
-   block ports setup: worst |model - flat| 7.4 ps at scan_out[30] (model -106.2, flat -98.8), most optimistic +4.8 ps at scan_in[18], 679 ports timed
-   block ports setup: not judged against the allowance, their worst path being a path delay exception: reg_rst_n (+79.1 ps) rst_n (+249.3 ps)
-   block ports hold: worst |model - flat| 4.2 ps at scan_in[27] (model -50.8, flat -46.6), most optimistic +4.2 ps at scan_out[20], 677 ports timed
-   tile pins in the top setup: worst |model - flat| 2.8 ps at u_tile_6/cand_data[10] (model 546.7, flat 549.5), most optimistic +1.1 ps at u_tile_5/seg_data[38], 1392 pins timed
-   tile pins in the top hold: worst |model - flat| 1.4 ps at u_tile_5/scan_out[0] (model 314.6, flat 313.1), most optimistic +1.4 ps at u_tile_5/scan_out[0], 1392 pins timed
-   tile ports setup: worst |model - flat| 1.4 ps at cfg_rdata[3] (model -64.9, flat -63.5), most optimistic +0.8 ps at seg_data[15], 174 ports timed
-   tile ports hold: worst |model - flat| 1.1 ps at seg_data[9] (model -57.1, flat -55.9), most optimistic +0.9 ps at cand_data[1], 174 ports timed
+   model check: passes, allowance 10.0 ps for an optimistic model
+   block ports setup: worst |model - flat| 7.1 ps at scan_out[27] (model -199.7, flat -192.6), most optimistic +4.5 ps at scan_in[26], 679 ports timed
+   block ports setup: not judged against the allowance, their worst path being a path delay exception: reg_rst_n (+78.6 ps) rst_n (+282.5 ps)
+   block ports hold: worst |model - flat| 4.1 ps at scan_in[26] (model -50.2, flat -46.1), most optimistic +3.7 ps at scan_out[28], 677 ports timed
+   tile pins in the top setup: worst |model - flat| 2.8 ps at u_tile_6/cand_data[10] (model 466.9, flat 469.7), most optimistic +1.1 ps at u_tile_4/seg_data[41], 1392 pins timed
+   tile pins in the top hold: worst |model - flat| 1.4 ps at u_tile_6/cand_data[8] (model 91.0, flat 89.5), most optimistic +1.4 ps at u_tile_6/cand_data[8], 1392 pins timed
+   tile ports setup: worst |model - flat| 1.4 ps at cand_crossing[2] (model -49.7, flat -48.3), most optimistic +0.8 ps at scan_in[1], 174 ports timed
+   tile ports hold: worst |model - flat| 1.1 ps at seg_data[9] (model -56.1, flat -54.9), most optimistic +0.9 ps at cand_data[17], 174 ports timed
 
 A positive difference (model minus flat) means that the model is optimistic.
 
@@ -48,52 +50,52 @@ A positive difference (model minus flat) means that the model is optimistic.
      - Difference (ps)
    * - block
      - setup
-     - ``scan_out[30]``
-     - -106.2
-     - -98.8
-     - -7.4
+     - ``scan_out[27]``
+     - -199.7
+     - -192.6
+     - -7.1
    * - block
      - setup
-     - ``scan_in[18]``
-     - 408.8
-     - 404.0
-     - +4.8
+     - ``scan_in[26]``
+     - 426.6
+     - 422.2
+     - +4.5
    * - block
      - hold
-     - ``scan_in[27]``
-     - -50.8
-     - -46.6
-     - -4.2
+     - ``scan_in[26]``
+     - -50.2
+     - -46.1
+     - -4.1
    * - block
      - hold
-     - ``scan_out[20]``
-     - 317.3
-     - 313.1
-     - +4.2
+     - ``scan_out[28]``
+     - 335.5
+     - 331.7
+     - +3.7
    * - tile in the top
      - setup
      - ``u_tile_6/cand_data[10]``
-     - 546.7
-     - 549.5
+     - 466.9
+     - 469.7
      - -2.8
    * - tile in the top
      - hold
-     - ``u_tile_5/scan_out[0]``
-     - 314.6
-     - 313.1
+     - ``u_tile_6/cand_data[8]``
+     - 91.0
+     - 89.5
      - +1.4
    * - tile boundary
      - setup
-     - ``cfg_rdata[3]``
-     - -64.9
-     - -63.5
+     - ``cand_crossing[2]``
+     - -49.7
+     - -48.3
      - -1.4
    * - block, reset port
      - setup
      - ``rst_n``
-     - 1115.2
-     - 865.9
-     - +249.3
+     - 1129.0
+     - 846.5
+     - +282.5
 
 The block's largest differences are on ``scan_out``, whose paths run from the tiles' last scan flip-flops through the channel repeaters to the block edge.
 The model is pessimistic there by about 7 ps.
@@ -102,11 +104,11 @@ Allowance
 ---------
 
 The check fails if a model is optimistic by more than 10 ps at any port or pin.
-This is the setup margin of the layout repairs, about twice the largest optimism measured (4.8 ps at the block).
+This is the setup margin of the layout repairs, about twice the largest optimism measured (4.5 ps at the block, 4.8 ps on the build of ``1358e5e``).
 The integrator must keep 10 ps of setup and hold margin on every path through a port of the block model.
 
 The two reset ports are left out of the allowance.
-Their constraint is a path delay with the clock latency ignored, while the model's recovery arcs already hold the clock insertion, so the model reads optimistic by that insertion (``rst_n`` by 249.3 ps).
+Their constraint is a path delay with the clock latency ignored, while the model's recovery arcs already hold the clock insertion, so the model reads optimistic by that insertion (``rst_n`` by 282.5 ps).
 The integrator must time the reset inputs against the block's own constraints, not against the model.
 
 Failures seen
@@ -124,7 +126,7 @@ The comparison was run on damaged copies of the session reports, and it stopped 
    model check: cannot read .../missing.txt: No such file or directory
    block ports setup: the model is 4.8 ps optimistic at scan_in[18], over the 4.0 ps allowance
 
-The last line came from the real reports with the allowance lowered to 4 ps.
+The last line came from the real reports of the ``1358e5e`` build with the allowance lowered to 4 ps.
 A session given a missing Liberty file stopped with ``model check: cannot read`` and the file's name.
 
 Not checked
@@ -138,5 +140,5 @@ The comparison takes port delays from the clock edge, so it does not check how t
 Times
 -----
 
-``make THREADS=4 handoff`` on the build with the views and reports already made took 84 s, and 81 s after ``build/handoff`` and the session reports were removed.
+In the release build ``make THREADS=4 handoff`` took 206 s after ``make``, the ten sessions included. On the ``1358e5e`` build it took 84 s, and 81 s after ``build/handoff`` and the session reports were removed.
 Each flat session took 12 to 19 s and 1.4 GB, and every other session took under 5 s.
