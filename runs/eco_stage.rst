@@ -48,7 +48,7 @@ The figures come from the ECO stage of the release 1.0 build (``runs/release_1_0
      - 926 hold buffers added, 82 cells resized, 2,029 nets routed again
      - 0
 
-Each level needed one round. The stage took TILE_ECO_S s on the tile and TOP_ECO_S s on the top, on four threads.
+Each level needed one round. The stage took 25 s on the tile and 35 s on the top, on four threads.
 ``build/LEVEL/reports/eco.txt`` lists every instance added or resized and every net routed again.
 
 Cause and fix
