@@ -57,11 +57,18 @@ early-top: $(TOP)/synth/polecat_mtp.v scripts/early_verdict.py
 
 # four-state run of the top's RTL from an unknown state through both resets
 RESET_CHECK_RTL ?= rtl/polecat_pkg.sv $(filter-out rtl/polecat_pkg.sv,$(RTL))
+# The reset check runs twice: with long resets, and with each reset held for
+# the specification's minimum number of clock edges (RESET_MIN_ARGS).
+RESET_MIN_ARGS ?= tests/cases/reset_min_length.args
 reset-check:
 	$(call simulate4,reset_check_tb,$(RESET_CHECK_RTL) tb/models/icg_cell.sv tb/reset_check_tb.sv,$(CHECKS)/reset_check.log)
 	@grep -h "^reset check:\|^RESET CHECK" $(CHECKS)/reset_check.log
 	@grep -qx "RESET CHECK PASS" $(CHECKS)/reset_check.log \
 	  || { echo "reset-check: no pass line in $(CHECKS)/reset_check.log"; exit 1; }
+	$(call simulate4,reset_check_tb,$(RESET_CHECK_RTL) tb/models/icg_cell.sv tb/reset_check_tb.sv,$(CHECKS)/reset_check_min.log,$(RESET_MIN_ARGS))
+	@grep -h "^reset check:\|^RESET CHECK" $(CHECKS)/reset_check_min.log
+	@grep -qx "RESET CHECK PASS" $(CHECKS)/reset_check_min.log \
+	  || { echo "reset-check: no pass line in $(CHECKS)/reset_check_min.log"; exit 1; }
 
 # Shift through every chain of the placed tile. The kit models its RVT cells
 # alone, so copies renamed to the LVT and SLVT suffixes stand in for those

@@ -94,6 +94,8 @@ No order is needed between the two resets, and either can be asserted alone (:do
 Every functional flip-flop has a synchronous reset, so the clocks must run while a reset is low.
 The integrator must hold ``rst_n`` low for at least four rising edges of ``clk`` and ``reg_rst_n`` low for at least two rising edges of ``reg_clk``.
 The reset reaches the tiles' flip-flops on the third edge, through the register that feeds the tiles and the tile's own reset register, and the fourth edge is margin.
+``make reset-check`` simulates the RTL in four states twice: with long resets, and with ``rst_n`` held for exactly four rising edges of ``clk`` and ``reg_rst_n`` for exactly two of ``reg_clk`` (``tests/cases/reset_min_length.args``); in both the outputs are known from the first edge of each reset on.
+Scratch runs of the same check with one to three edges passed as well, because each ``reset_sync`` asserts at once and holds its output low for two edges after its pin rises; the check judges the outputs only, not every flip-flop's state, so it does not show how much margin the minimum has.
 During reset ``scan_en`` and ``scan_mode`` must be held at 0 and ``reg_req`` low.
 A request held high through the reset is taken once the reset ends.
 The segment inputs need no care, because the run bit is clear after reset and no crossing is admitted until it is set.

@@ -119,27 +119,67 @@ module reset_check_tb;
     end
   end
 
+  // +min_reset=N,M holds rst_n low for exactly N rising edges of clk and
+  // reg_rst_n for exactly M of reg_clk, each counted from its own fall; the
+  // specification's minimum is 4 and 2
+  int min_core_edges = 0;
+  int min_port_edges = 0;
+  bit min_reset = 1'b0;
+
+  initial begin
+    string arg;
+    if ($value$plusargs("min_reset=%s", arg)) begin
+      if ($sscanf(arg, "%d,%d", min_core_edges, min_port_edges) != 2
+          || min_core_edges < 1 || min_port_edges < 1) begin
+        $error("reset check: +min_reset=%s is not two edge counts", arg);
+        $display("RESET CHECK FAIL");
+        $finish;
+      end
+      min_reset = 1'b1;
+    end
+  end
+
   // from the unset state through both resets, then idle
   initial begin
+    #0;
     repeat (UNSET_CYCLES) @(posedge clk);
     #(CLK_PERIOD / 4.0);
     rst_n = 1'b0;
-    #(CLK_PERIOD * 3.3);
-    reg_rst_n = 1'b0;
+    if (min_reset) begin
+      fork
+        begin
+          repeat (min_core_edges) @(posedge clk);
+          #(CLK_PERIOD / 3.0);
+          rst_n = 1'b1;
+        end
+        begin
+          #(CLK_PERIOD * 3.3);
+          reg_rst_n = 1'b0;
+          repeat (min_port_edges) @(posedge reg_clk);
+          #(REG_CLK_PERIOD / 3.0);
+          reg_rst_n = 1'b1;
+        end
+      join
+      $display("reset check: rst_n held for %0d clk edges, reg_rst_n for %0d reg_clk edges",
+               min_core_edges, min_port_edges);
+    end else begin
+      #(CLK_PERIOD * 3.3);
+      reg_rst_n = 1'b0;
 
-    repeat (PORT_RESET_CYCLES) @(posedge reg_clk);
-    #(REG_CLK_PERIOD / 3.0);
-    reg_rst_n = 1'b1;
+      repeat (PORT_RESET_CYCLES) @(posedge reg_clk);
+      #(REG_CLK_PERIOD / 3.0);
+      reg_rst_n = 1'b1;
 
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    #(CLK_PERIOD / 3.0);
-    rst_n = 1'b1;
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
+      #(CLK_PERIOD / 3.0);
+      rst_n = 1'b1;
+    end
 
     repeat (IDLE_CYCLES) @(posedge clk);
 
     $display("reset check: %0d clk samples, %0d reg_clk samples, %0d unknown", core_samples,
              port_samples, unknown_samples);
-    if (core_samples < IDLE_CYCLES || port_samples < PORT_RESET_CYCLES) begin
+    if (core_samples < IDLE_CYCLES || port_samples < (min_reset ? min_port_edges : PORT_RESET_CYCLES)) begin
       $error("reset check: too few samples, a reset never reached its domain");
       $display("RESET CHECK FAIL");
     end else if (unknown_samples != 0) begin
