@@ -132,8 +132,10 @@ def power_figures(build, root, level):
         text = check_item(report, path, "ir", f"drop/{rail}")
         found = match(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)$", text,
                       f"{path}: unread drop item '{text}'")
+        # the report rounds the drop in mV, so it is compared to half a unit of its last digit
+        digits = found.group(3).partition(".")[2]
         rails[rail] = {"pct": drops[rail], "limit": float(found.group(2)), "mv": float(found.group(3)),
-                       "instance": found.group(4)}
+                       "mv_rounding": 0.5 * 10 ** -len(digits), "instance": found.group(4)}
     feeds = {}
     for note in check_notes(report, path, "ir"):
         for rail, count, how in re.findall(r"(VDD|VSS) (?:over its|at the) (\d+) (pin shapes on \w+|points of power\.sources)", note):
@@ -221,7 +223,7 @@ def power_section(build, root, run):
             maps[level][rail] = points
             worst[level, rail] = max(points)
             reported = levels[level]["rails"][rail]["mv"]
-            if abs(worst[level, rail][0] - reported) > 0.01 + 0.001 * reported:
+            if abs(worst[level, rail][0] - reported) > levels[level]["rails"][rail]["mv_rounding"] + 0.001:
                 raise InputError(f"{level} {rail}: the worst node of voltage.csv drops {worst[level, rail][0]:.3f} mV, "
                                  f"the report {reported} mV")
 
@@ -235,7 +237,7 @@ def power_section(build, root, run):
             count, how = figures["feeds"][rail]
             feed = f"{count} bump feed points on M9" if "sources" in how else f"{count} {how}"
             rows.append([literal(level), rail, f"{figures['mw']:.2f}{estimate}",
-                         f"{drop['mv']:.2f} mV, {drop['pct']:.3f}%{estimate}",
+                         f"{node[0]:.2f} mV, {drop['pct']:.3f}%{estimate}",
                          f"{drop['pct'] * ir_sum.POWER_SCALE:.3f}%",
                          f"{drop['limit']:g}%",
                          f"({node[1]:.3f}, {node[2]:.3f}) on {node[3]}, {literal(node[4])}", feed])
