@@ -138,18 +138,18 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N7
      - The top's SLVT share was given after synthesis only, while the limit applies to the final layout, where the clock trunk, the strip's repeaters and the repair buffers are SLVT.
      - minor
-     - The cell report runs on both routed levels and gives each level's final share and the block's: 10.7% in the tile, 10.3% in the top and 10.7% over the block, against 28%.
-     - ``make reports-tile cells-top``, in ``make signoff``; ``runs/clean_signoff.rst``
+     - The cell report runs on both routed levels and gives each level's final share and the block's: 10.5% in the tile, 9.1% in the top and 10.4% over the block in release 1.0 (10.7%, 10.3% and 10.7% before the ECO stage), against 28%.
+     - ``make reports-tile cells-top``, in ``make signoff``; ``runs/clean_signoff.rst``, ``runs/release_1_0.rst``
    * - N8
      - The block's placed instances were not given against the specification's 222,000.
      - minor
-     - The top's cell report adds the block's totals from the tile's own report: 308,622 cells, 324,774 with taps and 2,206,145 with fill. The excess over the plan comes from the larger tile at four engines and the top's repair buffers.
-     - ``make cells-top``; ``runs/clean_signoff.rst``
+     - The top's cell report adds the block's totals from the tile's own report: 314,270 cells, 330,422 with taps and 2,196,475 with fill in release 1.0 (308,622, 324,774 and 2,206,145 before the ECO stage). The excess over the plan comes from the larger tile at four engines and the top's repair buffers.
+     - ``make cells-top``; ``runs/clean_signoff.rst``, ``runs/release_1_0.rst``
    * - N9
      - The worst paths were described in one sentence.
      - minor
      - Flat timing lists the five worst setup paths at SS and the five worst hold paths at FF in each mode, with start, end, slack, clock skew, data delay split into cells and wires, the largest stage and whether the path crosses a tile's edge.
-     - ``make flat-timing-top``; ``runs/clean_signoff.rst``
+     - ``make flat-timing-top``; ``runs/clean_signoff.rst``, ``runs/release_1_0.rst``
    * - N10
      - The flow that CI runs through placement had no explicit check for an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
      - serious

@@ -212,7 +212,7 @@ The inversion count of a chain includes the inverting repeaters, so an odd count
 What rests on estimates
 -----------------------
 
-* The top's power and IR drop take each tile's power from the tile's own run (``power.macro_mw`` in the top's sign-off file), because the tile's Liberty carries no power. A change in the tile's activity is seen at the top only when that figure is updated.
+* The top's power and IR drop take each tile's power from the tile's own run (``power.macro_mw`` in the top's sign-off file), because the tile's Liberty carries no power. A change in the tile's activity is seen at the top only when that figure is updated. The figure is 12.42 mW, from the tile's run before the ECO stage; in the release 1.0 run the tile drew 12.44 mW, 0.14% more, which would add about 0.002 percentage points to the top's drop.
 * The activity comes from a simulation without cell delays, so glitch power is left out of both levels.
 * The workload's power is taken over the traffic window of one bench run at full occupancy, at TT. The limit holds at 1.25 times it, and no other workload or corner is analysed.
 * The IR drop is static. Dynamic drop and the package's resistance and inductance are not analysed, and every feed point is an ideal supply.

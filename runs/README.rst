@@ -117,6 +117,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,031 (top's own cells)
+   * - ``release_1_0``
+     - ``76fc814``
+     - tile
+     - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
+     - +37.2
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 5,804
+   * - ``release_1_0``
+     - ``76fc814``
+     - top
+     - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
+     - +56.4 (flat +29.9)
+     - 0
+     - +15.3 (flat +15.1)
+     - 0
+     - 0
+     - 4,190 (top's own cells)
 
 Records
 -------
@@ -130,5 +150,8 @@ Records
 * ``function.rst``: bench, coverage and mutant runs.
 * ``ci_failure_classes.rst``: the four classes of bad input that stop the flow in CI, each seen to fail.
 * ``clean_signoff.rst``: both levels from an empty build at one commit, both SIGNOFF PASS, with every own check.
+* ``eco_stage.rst``: the ECO stage at both levels, its repairs and the scan enable slew it cured.
+* ``liberty_check.rst``: the timing models of the block and the tile against flat timing, and the allowance the integrator must keep.
+* ``release_1_0.rst``: release 1.0 from a clean checkout, ``--release`` SIGNOFF PASS at both levels, with every own check and the steps' times.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.
