@@ -118,7 +118,7 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 4,031 (top's own cells)
    * - ``release_1_0``
-     - ``76fc814``
+     - ``1b00aa4``
      - tile
      - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
      - +37.2
@@ -128,7 +128,7 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 5,804
    * - ``release_1_0``
-     - ``76fc814``
+     - ``1b00aa4``
      - top
      - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
      - +56.4 (flat +29.9)

@@ -48,7 +48,7 @@ The figures come from the ECO stage of the release 1.0 build (``runs/release_1_0
      - 926 hold buffers added, 82 cells resized, 2,029 nets routed again
      - 0
 
-Each level needed one round. In the release 1.0 run the stage took 8 s on the tile and 9 s on the top, on four threads; an earlier build of the same design took 25 s and 35 s on a busier machine.
+Each level needed one round. In the release 1.0 run the stage took 8 s on the tile and 10 s on the top, on four threads; an earlier build of the same design took 25 s and 35 s on a busier machine.
 ``build/LEVEL/reports/eco.txt`` lists every instance added or resized and every net routed again.
 
 Cause and fix

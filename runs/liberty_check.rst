@@ -1,7 +1,7 @@
 Timing models against flat timing
 =================================
 
-The figures come from ``make handoff`` in the release 1.0 build of commit ``76fc814`` (``runs/release_1_0.rst``); a build of ``55621d5``, whose layout is the same, gave the same figures.
+The figures come from ``make handoff`` in the release 1.0 build of commit ``1b00aa4`` (``runs/release_1_0.rst``); builds of ``55621d5`` and ``76fc814``, whose layouts are the same, gave the same figures.
 The check was first run on the build of commit ``1358e5e``, before the ECO stage. Its worst differences were within 0.5 ps of these, apart from the reset ports, whose figure follows the clock insertion.
 Each timing model was timed as one cell in a wrapper netlist with the level's own port names, and the same ports were timed on the netlist and SPEF the model was written from.
 Setup was compared at SS and hold at FF, each corner and view in a session of its own, with the level's functional constraints and its drivers file.
@@ -140,5 +140,5 @@ The comparison takes port delays from the clock edge, so it does not check how t
 Times
 -----
 
-In the release 1.0 run ``make THREADS=4 handoff`` took 64 s after ``make``, the ten sessions included (206 s in the build of ``55621d5``, on a busier machine). On the ``1358e5e`` build it took 84 s, and 81 s after ``build/handoff`` and the session reports were removed.
+In the release 1.0 run ``make THREADS=4 handoff`` took 68 s after ``make``, the ten sessions included (206 s in the build of ``55621d5``, on a busier machine). On the ``1358e5e`` build it took 84 s, and 81 s after ``build/handoff`` and the session reports were removed.
 Each flat session took 12 to 19 s and 1.4 GB, and every other session took under 5 s.

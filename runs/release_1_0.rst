@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``76fc814``, tagged ``v1.0``.
+Release 1.0 is commit ``1b00aa4``, tagged ``v1.0``.
 It was built in a fresh clone of the repository at that commit, with ``build/`` a link to an empty folder outside the checkout and HOME an empty temporary folder, on the machine's environment and nothing else.
 The steps ran one after the other, as a new user would run them, with every layout stage on four threads and each sign-off command on eight.
-The whole run took 4,987 s, from 21:41 to 23:05 UTC on 2026-12-21.
+The whole run took 5,310 s, from 23:13 UTC on 2026-12-21 to 00:42 UTC on 2026-12-22.
 
 .. code-block:: text
 
@@ -14,10 +14,13 @@ The whole run took 4,987 s, from 21:41 to 23:05 UTC on 2026-12-21.
    signoff run signoff/polecat_tile.toml -j 8 --release --out build/signoff/release_polecat_tile
    signoff run signoff/polecat_mtp.toml -j 8 --release --out build/signoff/release_polecat_mtp
    make images-tile images-top
-   make integration-tables RUN="release 1.0 build of commit 76fc814"
+   make integration-tables RUN="release 1.0 build of commit 1b00aa4"
 
-A first attempt at ``ecd6b10`` was stopped in its hand-off step and replaced by this one, so that the release also holds the reset check at the minimum reset lengths (``76fc814``).
-Its ``make`` step had passed, and its top's ECO stage reported the same figures as this run's.
+Two runs came before it.
+One at ``ecd6b10`` was stopped in its hand-off step, so that the release would also hold the reset check at the minimum reset lengths (``76fc814``); its ``make`` step had passed, and its top's ECO stage reported the same figures as this run's.
+One at ``76fc814`` passed every step up to both ``--release`` runs, with the same verdict lines, but its last step, ``make integration-tables``, stopped on its own cross-check: the top's VDD drop, which the sign-off report prints rounded to 10.3 mV, was compared with the worst node of the drop map (10.279 mV) to within 0.02 mV, less than the rounding.
+Commit ``13a0b49`` compares it to half a unit of the printed digit, and a report edited to 10.4 mV still stops it.
+The commits from ``76fc814`` to ``1b00aa4`` change that script, documents and ``runs/signoff.csv`` only, so this run built the same layouts: its final DEFs equal that run's apart from their headers, and every figure below is the same in both.
 
 Verdicts
 --------
@@ -43,8 +46,8 @@ The checks that read N/A have nothing to judge in this design:
 * ``faults``: no project-specific fault is listed.
 * ``record`` under ``make signoff``: that run writes the figures with ``--record`` rather than comparing them; under ``--release`` it compared them and passed (18 of 18 items at the tile, 19 of 19 at the top).
 
-``--record`` rewrote ten figures of ``runs/signoff.csv``, the first record since the ECO stage: setup and hold slack, cell area, power and wire length of both levels.
-The file is committed as written, and the ``--release`` runs compared the build with it.
+In the run at ``76fc814``, ``--record`` rewrote ten figures of ``runs/signoff.csv``, the first record since the ECO stage: setup and hold slack, cell area, power and wire length of both levels.
+The file was committed as written (``0daae98``), and in this run ``--record`` left it unchanged, so the ``--release`` runs compared the build with the committed figures.
 
 Steps
 -----
@@ -57,36 +60,36 @@ Steps
      - Time (s)
    * - ``make``: both levels from the RTL to GDS, with the ECO stage, the views and both floorplan checks
      - passed
-     - 197
+     - 209
    * - ``make handoff``: the hand-off folder and the timing-model check
      - passed, ``model check: passes, allowance 10.0 ps for an optimistic model``
-     - 64
+     - 68
    * - ``make signoff``: ``all``, then the sign-off command on each level with ``--record``, then the own checks
      - passed
-     - 2,368
+     - 2,428
    * - of which ``signoff-tile``
      - SIGNOFF PASS
-     - 804
+     - 838
    * - of which ``signoff-top``
      - SIGNOFF PASS
-     - 1,547
+     - 1,572
    * - ``signoff run`` of the tile with ``--release``
      - SIGNOFF PASS
-     - 802
+     - 817
    * - ``signoff run`` of the top with ``--release``
      - SIGNOFF PASS
-     - 1,537
+     - 1,756
    * - ``make images-tile images-top``
      - passed
-     - 14
+     - 18
    * - ``make integration-tables``
-     - FAILED: ``the worst node of voltage.csv drops 10.279 mV, the report 10.3 mV``
-     - 5
+     - passed, ``6 tables in doc``
+     - 14
 
-The last step stopped on its own cross-check: the top's VDD drop, which the sign-off report prints rounded to 10.3 mV, was compared with the worst node of the drop map (10.279 mV) to within 0.02 mV, less than the rounding.
-Commit ``13a0b49`` compares it to half a unit of the printed digit, and the same script, run at that commit on this build, wrote the tables and drop maps in ``doc/`` and ``runs/``; a report edited to 10.4 mV still stops it.
-The step is the only one that did not pass at ``76fc814``, and it writes documents only.
-The pictures ``runs/polecat_tile_routed.png`` and ``runs/polecat_mtp_routed.png`` are the ``routed.png`` that ``make images-tile images-top`` wrote in this run, reduced to 128 colours (``convert routed.png -colors 128 PNG8:...``).
+The run at ``76fc814`` took 197, 64 and 2,368 s for the first three steps and 802 and 1,537 s for the ``--release`` runs.
+
+The tables in ``doc/integration_tables_*.rst`` and the drop maps are those this run wrote; the drop maps are the same, byte for byte, as those committed from the run at ``76fc814``.
+The pictures ``runs/polecat_tile_routed.png`` and ``runs/polecat_mtp_routed.png`` are the ``routed.png`` that ``make images-tile images-top`` wrote, reduced to 128 colours (``convert routed.png -colors 128 PNG8:...``); the ``routed.png`` of both runs are the same, byte for byte.
 
 Own checks
 ----------
@@ -162,8 +165,8 @@ Layout stages
 -------------
 
 ``build/stage_times.txt`` gives each layout session's time in seconds.
-Over the whole run the tile's sessions took 81 s, the top's 128 s with its flat timing, and the ten model-check sessions 16 s.
-The longest were the top's detailed routing (17 s), post-tree repair (14 s) and global routing (10 s), and the tile's post-tree repair (10 s) and ECO stage (8 s); the top's ECO stage took 9 s.
+Over the whole run the tile's sessions took 84 s, the top's 138 s with its flat timing, and the ten model-check sessions 14 s.
+The longest were the top's detailed routing (19 s), post-tree repair (15 s) and global routing (11 s), and the tile's post-tree repair (10 s) and ECO stage (8 s); the top's ECO stage took 10 s.
 
 What was not run
 ----------------
@@ -174,4 +177,4 @@ What was not run
 * The reset check judges the outputs only, so it cannot show the margin in the minimum reset lengths.
 * The ECO stage had nothing to do beyond hold repair and the scan trees' slew; its change-script input and its recovery from a router stop on untouched nets were not used in this run (``runs/eco_stage.rst``).
 * No dynamic IR drop, package model or glitch power.
-* CI is not part of the release run; it ran on its own at ``76fc814`` and passed 11 of 11 steps.
+* CI is not part of the release run; it ran on its own at ``1b00aa4`` and passed 11 of 11 steps in 851 s.
