@@ -43,7 +43,7 @@ endef
 RTL := $(sort $(wildcard rtl/*.sv))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-tile floorplan-tile scan-tile power-grid-tile taps-tile global-place-tile \
+.PHONY: all synth-tile floorplan-tile scan-tile power-grid-tile taps-tile spares-tile global-place-tile \
   stitch-tile place-tile timing-tile check-tile ci-flow sizing-tile synth-top clean FORCE \
   clock-tree-tile post-cts-tile global-route-tile route-tile eco-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
@@ -61,6 +61,7 @@ floorplan-tile: $(TILE)/floorplan.odb
 scan-tile: $(TILE)/scan.odb
 power-grid-tile: $(TILE)/power_grid.odb
 taps-tile: $(TILE)/taps.odb
+spares-tile: $(TILE)/spares.odb
 global-place-tile: $(TILE)/global_place.odb
 stitch-tile: $(TILE)/scan_stitch.odb
 place-tile: $(TILE)/placed.odb $(TILE)/reports/place_timing.txt
@@ -95,7 +96,13 @@ $(TILE)/stamps/taps: $(TILE)/power_grid.odb flow/taps.tcl $(TILE_LAYOUT) FORCE
 $(TILE)/taps.odb: $(TILE)/stamps/taps
 	$(call layout,polecat_tile,flow/taps.tcl,$(TILE)/logs/taps.log)
 
-$(TILE)/stamps/global_place: $(TILE)/taps.odb flow/global_place.tcl $(TILE_LAYOUT) FORCE
+$(TILE)/stamps/spares: $(TILE)/taps.odb flow/spares.tcl flow/spare_cells.tcl $(TILE_LAYOUT) FORCE
+	$(stamp)
+$(TILE)/spares.odb: $(TILE)/stamps/spares
+	$(call layout,polecat_tile,flow/spares.tcl,$(TILE)/logs/spares.log)
+	@grep -h "^spares:" $(TILE)/logs/spares.log
+
+$(TILE)/stamps/global_place: $(TILE)/spares.odb flow/global_place.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)
 $(TILE)/global_place.odb: $(TILE)/stamps/global_place
 	$(call layout,polecat_tile,flow/global_place.tcl,$(TILE)/logs/global_place.log)
@@ -248,14 +255,18 @@ $(TILE)/reports/cells.txt: $(TILE)/stamps/cells
 	$(call layout,polecat_tile,scripts/cell_report.tcl,$(TILE)/logs/cell_report.log)
 
 # pictures of the placed and the routed tile, drawn by openroad from the DEF
-images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png
+images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png $(TILE)/reports/spares.png
 $(TILE)/reports/placed.png: export IMAGE_DEF := $(TILE)/placed.def
 $(TILE)/reports/placed.png: export IMAGE_WIRES := false
 $(TILE)/reports/routed.png: export IMAGE_DEF := $(TILE)/final.def
 $(TILE)/reports/routed.png: export IMAGE_WIRES := true
+$(TILE)/reports/spares.png: export IMAGE_DEF := $(TILE)/final.def
+$(TILE)/reports/spares.png: export IMAGE_WIRES := false
+$(TILE)/reports/spares.png: export IMAGE_HIGHLIGHT := spare_*
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
 $(TILE)/reports/placed.png: $(TILE)/placed.odb scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl
+$(TILE)/reports/spares.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/%.png:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
 	  > $(TILE)/logs/image_$*.log 2>&1 || { tail -20 $(TILE)/logs/image_$*.log; exit 1; }

@@ -1,4 +1,4 @@
-set input $::env(BUILD_DIR)/taps.odb
+set input $::env(BUILD_DIR)/spares.odb
 source flow/open.tcl
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

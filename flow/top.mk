@@ -11,13 +11,14 @@ $(TOP)/%: export TILE_LEF := $(TOP_TILE_LEF)
 $(TOP)/%: export TILE_LIB := $(TOP_TILE_LIB)
 $(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
-.PHONY: floorplan-top scan-top power-grid-top global-place-top stitch-top place-top timing-top \
+.PHONY: floorplan-top scan-top power-grid-top spares-top global-place-top stitch-top place-top timing-top \
   bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top eco-top final-top gds-top \
   views-top cells-top flat-timing-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
 power-grid-top: $(TOP)/power_grid.odb
+spares-top: $(TOP)/spares.odb
 global-place-top: $(TOP)/global_place.odb
 stitch-top: $(TOP)/scan_stitch.odb
 place-top: $(TOP)/placed.odb
@@ -44,7 +45,13 @@ $(TOP)/stamps/power_grid: $(TOP)/scan.odb flow/top_pdn.tcl $(TOP_LAYOUT) FORCE
 $(TOP)/power_grid.odb: $(TOP)/stamps/power_grid
 	$(call layout,polecat_mtp,flow/top_pdn.tcl,$(TOP)/logs/power_grid.log)
 
-$(TOP)/stamps/global_place: $(TOP)/power_grid.odb flow/top_global_place.tcl $(TOP_LAYOUT) FORCE
+$(TOP)/stamps/spares: $(TOP)/power_grid.odb flow/top_spares.tcl flow/spare_cells.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/spares.odb: $(TOP)/stamps/spares
+	$(call layout,polecat_mtp,flow/top_spares.tcl,$(TOP)/logs/spares.log)
+	@grep -h "^spares:" $(TOP)/logs/spares.log
+
+$(TOP)/stamps/global_place: $(TOP)/spares.odb flow/top_global_place.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/global_place.odb: $(TOP)/stamps/global_place
 	$(call layout,polecat_mtp,flow/top_global_place.tcl,$(TOP)/logs/global_place.log)

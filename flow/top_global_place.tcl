@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] top_settings.tcl]
 
 read_libraries
-read_db $build/power_grid.odb
+read_db $build/spares.odb
 read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers

@@ -61,6 +61,25 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set feed_step 4.0
 
+# Spare groups, a grid of 3 by 6 over the column and 8 down the strip. The
+# strip's groups hold no flip-flops: balanced with the column's registers,
+# sinks in the strip drew the column's tree 130 um west and made it 19 ps
+# longer, which every tile pin then had to match.
+set spare_column_columns 3
+set spare_column_rows 6
+set spare_strip_groups 8
+set spare_halves {
+  {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}
+  {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+    NOR2x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
+}
+set spare_strip_halves {
+  {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}
+  {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # placement
 set place_density 0.6
 set place_seed 1

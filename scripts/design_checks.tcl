@@ -147,3 +147,78 @@ proc supply_problems {block} {
   }
   return [list $pins $problems]
 }
+
+# Spare cells against the place each was given. A spare must stay where it
+# was put, with its master and orientation, fixed, its inputs on a spare tie
+# and a gate's output open, and none may go missing.
+proc spare_problems {block} {
+  set count [odb::dbIntProperty_find $block spare_cells]
+  if {$count eq "NULL"} {
+    return {}
+  }
+  set problems {}
+  set found 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst spare]
+    if {$property eq "NULL"} {
+      continue
+    }
+    incr found
+    set name [$inst getName]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set now [list [$master getName] $x $y [$inst getOrient]]
+    if {$now ne [$property getValue]} {
+      lappend problems "spare $name is {$now}, was {[$property getValue]}"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      lappend problems "spare $name is [$inst getPlacementStatus], not FIRM"
+    }
+    set tie [string match *_tie_* $name]
+    set flop [$master isSequential]
+    if {!$flop && ![$inst isDoNotTouch]} {
+      lappend problems "spare $name has lost dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {!$tie && !$flop && $net ne "NULL"} {
+          lappend problems "spare $name/$pin drives [$net getName]"
+        }
+        continue
+      }
+      if {$flop && $pin in {SE SI}} {
+        continue
+      }
+      if {$flop && $pin eq "CLK"} {
+        if {$net eq "NULL"} {
+          lappend problems "spare $name has no clock"
+        }
+        continue
+      }
+      if {$net eq "NULL" || ![string match spare_*_tie_*_net [$net getName]]} {
+        lappend problems "spare $name/$pin is not on a spare tie"
+      }
+    }
+  }
+  if {$found != [$count getValue]} {
+    lappend problems "$found spare cells, [$count getValue] were placed"
+  }
+  return $problems
+}
+
+# each stage's database passes the spare check before it is written
+if {[info commands write_db] ne "" && [info commands write_db_unchecked] eq ""} {
+  rename write_db write_db_unchecked
+  proc write_db {args} {
+    set problems [spare_problems [ord::get_db_block]]
+    if {[llength $problems]} {
+      error "spares: [llength $problems] problems, first: [lindex $problems 0]"
+    }
+    write_db_unchecked {*}$args
+  }
+}

@@ -9,7 +9,15 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# cells, and signal wires if asked, without the grid and the fill
+# cells, and signal wires if asked, without the grid and the fill. cells
+# named by IMAGE_HIGHLIGHT are drawn in a highlight colour.
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  set marked [select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0]
+  if {!$marked} {
+    error "layout image: no cell matches $::env(IMAGE_HIGHLIGHT)"
+  }
+  puts "layout image: $marked cells highlighted"
+}
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Instances/Physical/Fill cell} false} \
   -display_option [list {Shape Types/Routing/*} $::env(IMAGE_WIRES)] $::env(IMAGE_PNG)
