@@ -49,8 +49,13 @@ $(TOP)/stamps/global_place: $(TOP)/power_grid.odb flow/top_global_place.tcl $(TO
 $(TOP)/global_place.odb: $(TOP)/stamps/global_place
 	$(call layout,polecat_mtp,flow/top_global_place.tcl,$(TOP)/logs/global_place.log)
 
-$(TOP)/stamps/scan_stitch: $(TOP)/global_place.odb flow/top_scan_stitch.tcl $(TOP_LAYOUT) FORCE
+# the tile's chain lengths set the share of the top's flip-flops ahead of each
+$(TILE)/reports/scan_chains.txt: $(TILE)/scan_stitch.odb
+	@test -s $@
+$(TOP)/stamps/scan_stitch: $(TOP)/global_place.odb flow/top_scan_stitch.tcl $(TILE)/reports/scan_chains.txt \
+  $(TOP_LAYOUT) FORCE
 	$(stamp)
+$(TOP)/scan_stitch.odb: export TILE_SCAN_REPORT := $(TILE)/reports/scan_chains.txt
 $(TOP)/scan_stitch.odb: $(TOP)/stamps/scan_stitch
 	$(call layout,polecat_mtp,flow/top_scan_stitch.tcl,$(TOP)/logs/scan_stitch.log)
 	@cat $(TOP)/reports/scan_chains.txt
