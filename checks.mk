@@ -173,8 +173,9 @@ $(TOP)/netlist/scan_chains.txt: $(TOP)/stamps/scan_chains
 	@tail -1 $(TOP)/logs/scan_chains.log
 
 # Shift through all 34 chains of the routed block, the eight tiles being
-# instances of the routed tile's netlist. The flavour copies of the cell
-# models go to a folder of their own, so both scan checks can run at once.
+# instances of the routed tile's netlist, each tile chain behind its share of
+# the top's flip-flops. The flavour copies of the cell models go to a folder
+# of their own, so both scan checks can run at once.
 SCAN_CHECK_TOP_NETLIST ?= $(TOP)/netlist/final.v
 TOP_CELL_MODELS := $(CHECKS)/top_cell_models
 scan-check-top: $(SCAN_CHECK_TOP_NETLIST) $(TILE)/netlist/final.v $(TOP)/netlist/scan_chains.txt
@@ -187,7 +188,7 @@ scan-check-top: $(SCAN_CHECK_TOP_NETLIST) $(TILE)/netlist/final.v $(TOP)/netlist
 	      > $(TOP_CELL_MODELS)/$$(basename $$model .v)_$$flavour.v || exit 1; \
 	  done; \
 	done
-	awk '$$1 == "chain" && $$3 == "length" && $$5 == "inversions" && (NF == 6 || (NF == 8 && $$7 == "through")) { \
+	awk '$$1 == "chain" && $$3 == "length" && $$5 == "inversions" && (NF == 6 || (NF == 10 && $$7 == "through" && $$9 == "own")) { \
 	  printf "+chain%d_length=%d\n+chain%d_inversions=%d\n", $$2, $$4, $$2, $$6; chains++; next } { exit 1 } \
 	  END { printf "+chains=%d\n", chains }' \
 	  $(TOP)/netlist/scan_chains.txt > $(CHECKS)/scan_chains_top.args \
@@ -201,9 +202,10 @@ scan-check-top: $(SCAN_CHECK_TOP_NETLIST) $(TILE)/netlist/final.v $(TOP)/netlist
 
 # Tables and drop maps of the integration notes, from both levels' sign-off
 # reports and the flat timing at SS, TT and FF. RUN names the run they come
-# from, for the tables' first line.
+# from, for the tables' first line, and TABLES may name some of the tables.
 .PHONY: integration-tables
+TABLES ?=
 integration-tables: $(foreach corner,ss tt ff,$(TOP)/reports/flat_func_$(corner).txt) \
   $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run the reports come from"; exit 1; }
-	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)"
+	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" $(if $(TABLES),--tables $(TABLES))

@@ -141,6 +141,7 @@ if {$tile_chain_count > $chain_count} {
 # each chain from its scan input to its scan output
 set on_chains [dict create]
 set lengths [dict create]
+set owns [dict create]
 set lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in "scan_in\[$chain\]"
@@ -153,6 +154,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set inversions 0
   set crossed {}
+  set after_tile 0
   while {1} {
     set found [next_stages $net $scan_out]
     if {[llength $found] != 1} {
@@ -201,6 +203,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       error "scan chains: $name drives no QN net"
     }
     incr length
+    if {[llength $crossed]} {
+      incr after_tile
+    }
     incr inversions
     set net [$output getNet]
   }
@@ -209,24 +214,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     error "scan chains: chain $chain holds no flip-flop"
   }
 
-  # chain i of tile k is the block's chain k times the chains of a tile plus i,
-  # and it passes no flip-flop of the block
+  # Chain i of tile k is the block's chain k times the chains of a tile plus
+  # i. Flip-flops of the block may stand ahead of the tile, none behind it.
   if {$chain < $tile_chain_count} {
     set expected [list [lindex $tiles [expr {$chain / $chains_per_tile}]] [expr {$chain % $chains_per_tile}]]
     if {[llength $crossed] != 1 || [lindex $crossed 0] ne $expected} {
       error "scan chains: chain $chain crosses {$crossed}, not chain [lindex $expected 1] of [lindex $expected 0] alone"
     }
-    set own [expr {$length - [lindex [dict get $tile_chains [lindex $expected 1]] 0]}]
-    if {$own != 0} {
-      error "scan chains: chain $chain passes $own flip-flops outside [lindex $expected 0]"
+    if {$after_tile} {
+      error "scan chains: chain $chain passes $after_tile flip-flops behind [lindex $expected 0]"
     }
-    lappend lines [format "chain %d length %d inversions %d through %s" $chain $length $inversions \
-      [lindex $expected 0]]
+    set own [expr {$length - [lindex [dict get $tile_chains [lindex $expected 1]] 0]}]
+    dict set owns $chain $own
+    lappend lines [format "chain %d length %d inversions %d through %s own %d" $chain $length $inversions \
+      [lindex $expected 0] $own]
   } else {
     if {[llength $crossed]} {
       error "scan chains: the block's own chain $chain crosses {$crossed}"
     }
     lappend lines [format "chain %d length %d inversions %d" $chain $length $inversions]
+    dict set owns $chain $length
   }
   dict set lengths $chain $length
 }
@@ -244,10 +251,15 @@ if {![file readable $flow_report]} {
 }
 set channel [open $flow_report]
 set flow_lengths [dict create]
+set flow_owns [dict create]
 while {[gets $channel line] >= 0} {
   if {[regexp {^chain (\d+) (?:clock \S+ )?length (\d+)\y} $line -> chain length]} {
     dict set flow_lengths $chain $length
-  } elseif {![regexp {^tile chains \d+ repeaters$} $line]} {
+    if {[regexp {^chain \d+ clock \S+ length \d+ own (\d+) } $line -> own]} {
+      dict set flow_owns $chain $own
+    }
+  } elseif {![regexp {^tile chains \d+ repeaters$} $line]
+            && ![regexp {^clk chains \d+ mean [0-9.]+ longest \d+ shortest \d+ over_mean_pct [0-9.]+$} $line]} {
     error "scan chains: unread line in $flow_report: $line"
   }
 }
@@ -260,6 +272,11 @@ for {set chain $tile_chain_count} {$chain < $chain_count} {incr chain} {
 dict for {chain length} $flow_lengths {
   if {![dict exists $lengths $chain] || [dict get $lengths $chain] != $length} {
     error "scan chains: chain $chain has length [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : {none}}] in the netlist, $length in $flow_report"
+  }
+}
+dict for {chain own} $flow_owns {
+  if {[dict get $owns $chain] != $own} {
+    error "scan chains: chain $chain passes [dict get $owns $chain] flip-flops of the block in the netlist, $own in $flow_report"
   }
 }
 
