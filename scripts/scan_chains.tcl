@@ -287,7 +287,7 @@ foreach line $lines {
 }
 close $report
 if {[llength $tiles]} {
-  puts "scan chains: $stitched of $scan_flops scan flip-flops on [expr {$chain_count - $tile_chain_count}] chains, $tile_chain_count chains through [llength $tiles] tiles"
+  puts "scan chains: $stitched of $scan_flops scan flip-flops on $chain_count chains, $tile_chain_count of them through [llength $tiles] tiles"
 } else {
   puts "scan chains: $stitched of $scan_flops scan flip-flops on $chain_count chains"
 }
