@@ -137,6 +137,16 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,190 (top's own cells)
+   * - ``scan_balance``
+     - ``9bb9810``
+     - top
+     - routed from the stitch, flat timing, scan shift, sign-off slack group
+     - +72.5 (flat +32.5)
+     - 0
+     - +15.2 (flat +15.1)
+     - 0
+     - 0
+     - 4,185 (top's own cells)
 
 Records
 -------
@@ -153,5 +163,6 @@ Records
 * ``eco_stage.rst``: the ECO stage at both levels, its repairs and the scan enable slew it cured.
 * ``liberty_check.rst``: the timing models of the block and the tile against flat timing, and the allowance the integrator must keep.
 * ``release_1_0.rst``: release 1.0 from a clean checkout, ``--release`` SIGNOFF PASS at both levels, with every own check and the steps' times.
+* ``scan_balance.rst``: the top's ``clk`` flip-flops shared out ahead of the tile chains, so every ``clk`` chain is 1,806 or 1,807 long, and the clock tree's sensitivity to the stitch.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.
