@@ -224,7 +224,14 @@ foreach entry $tile_chains {
   lappend consumers [list $chain $gap]
 }
 lappend consumers [list $own_chain [um [lindex [[$block findBTerm "scan_in\[$own_chain\]"] getFirstPinLocation] 2]]]
-set by_height [lsort -real -index 2 [lsort -real -index 1 [lsort -index 0 $flops(clk)]]]
+set named {}
+foreach flop $flops(clk) {
+  lappend named [list [[lindex $flop 0] getName] {*}$flop]
+}
+set by_height {}
+foreach entry [lsort -real -index 3 [lsort -real -index 2 [lsort -index 0 $named]]] {
+  lappend by_height [lrange $entry 1 end]
+}
 set next 0
 foreach consumer [lsort -real -index 1 [lsort -integer -index 0 $consumers]] {
   set chain [lindex $consumer 0]
