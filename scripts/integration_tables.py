@@ -143,8 +143,7 @@ def power_figures(build, root, level):
     for rail in RAILS:
         need(feeds.get(rail), f"{path}: the ir check does not say where {rail} is fed")
     return {"mw": float(power.group(1)), "run": power.group(2), "mode": power.group(3), "corner": power.group(4),
-            "window": window, "markers": markers, "macro_mw": macro, "rails": rails, "feeds": feeds,
-            "macro_setting": settings.get("macro_mw")}
+            "window": window, "markers": markers, "macro_mw": macro, "rails": rails, "feeds": feeds}
 
 
 def supply_voltage(path):
@@ -209,8 +208,8 @@ def lef_macro(path):
 def power_section(build, root, run):
     levels = {level: power_figures(build, root, level) for level in LEVELS}
     top = levels[TOP]
-    macro_setting = need(top["macro_setting"], f"signoff/{TOP}.toml: [power] has no macro_mw")
-    tile_mw = need(macro_setting.get("polecat_tile"), f"signoff/{TOP}.toml: no macro_mw for polecat_tile")
+    tile_mw, tiles = ir_sum.tile_draw(os.path.join(build, "signoff", "polecat_tile", "report.json"),
+                                      os.path.join(build, "signoff", TOP, "report.json"))
 
     worst = {}
     maps = {}
@@ -250,8 +249,8 @@ def power_section(build, root, run):
     text.append(f"Both levels take their power on the run {first['run']} in mode {first['mode']} at {first['corner']}, "
                 f"from the {first['markers'][0]} marker to the {first['markers'][1]} marker, "
                 f"which is {start} to {end} ns of the {length} ns run.")
-    text.append(f"The top's figures are estimates, because its analysis draws each tile at the {tile_mw:g} mW "
-                f"of the tile's own run (power.macro_mw), {top['macro_mw']:g} mW for the eight tiles.")
+    text.append(f"The top's figures are estimates, because its analysis draws each of its {tiles} tiles as one load "
+                f"at the {tile_mw:.2f} mW of the tile's own run in the same build, {top['macro_mw']:.2f} mW in all.")
     text.append(f"Static drop scales with current, so the column at {ir_sum.POWER_SCALE:g} times the power "
                 f"is the drop multiplied by {ir_sum.POWER_SCALE:g}.")
     text.append("For VSS the worst node is the one with the highest voltage.")
@@ -853,7 +852,7 @@ def main():
                 path = os.path.join(options.pictures, f"{level}_ir.png")
                 drop_map(level, (width, height), maps[level], path)
                 pictures.append(path)
-    except (InputError, ValueError, KeyError) as error:
+    except (InputError, OSError, TypeError, ValueError, KeyError) as error:
         print(f"integration tables: {error}", file=sys.stderr)
         return 1
     for name in TABLES:

@@ -61,13 +61,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
-# The tile's Liberty carries no power, so each tile draws the workload power
-# of its own run over the same traffic window (power_mw of the tile's report).
-# The feed points under the bumps come from the included sources file.
+# The tile's Liberty carries no power, so with no macro_mw given each tile
+# draws the workload power of the tile's own sign-off run of this layout,
+# over the same traffic window. The feed points under the bumps come from
+# the included sources file.
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-macro_mw.polecat_tile = 12.42
 
 # reserved bits of the segment words
 [[allow]]
