@@ -216,6 +216,46 @@ if {$share($own_chain) < 2} {
   error "$share($own_chain) scan flip-flops on clk left for chain $own_chain"
 }
 
+# Each tile chain ends on scan_tail_flops of the top's flip-flops nearest
+# its scan output pin, so that neither the tile's output nor the block's
+# scan output pin is timed against a port budget through the channel.
+set pool {}
+foreach flop $flops(clk) {
+  lappend pool [list [[lindex $flop 0] getName] {*}$flop]
+}
+set pool [lsort -index 0 $pool]
+foreach entry $tile_chains {
+  set chain [lindex $entry 0]
+  lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found pin_x pin_y
+  set pin_x [um $pin_x]
+  set pin_y [um $pin_y]
+  set tail($chain) {}
+  for {set taken 0} {$taken < $scan_tail_flops} {incr taken} {
+    set best -1
+    set index 0
+    foreach candidate $pool {
+      lassign $candidate name inst x y
+      if {![string match *sync.stage* $name]} {
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "no scan flip-flop on clk left for the tail of chain $chain"
+    }
+    lappend tail($chain) [lrange [lindex $pool $best] 1 end]
+    set pool [lreplace $pool $best $best]
+  }
+  if {$share($chain) < $scan_tail_flops} {
+    error "chain $chain takes $share($chain) of the top's flip-flops, fewer than its $scan_tail_flops at the tail"
+  }
+  incr share($chain) -$scan_tail_flops
+}
+
 # Bands by height. The tile chains, keyed by the gap they cross, and chain
 # 32, keyed by its scan input, take the flip-flops in order of height.
 set consumers {}
@@ -224,12 +264,8 @@ foreach entry $tile_chains {
   lappend consumers [list $chain $gap]
 }
 lappend consumers [list $own_chain [um [lindex [[$block findBTerm "scan_in\[$own_chain\]"] getFirstPinLocation] 2]]]
-set named {}
-foreach flop $flops(clk) {
-  lappend named [list [[lindex $flop 0] getName] {*}$flop]
-}
 set by_height {}
-foreach entry [lsort -real -index 3 [lsort -real -index 2 [lsort -index 0 $named]]] {
+foreach entry [lsort -real -index 3 [lsort -real -index 2 $pool]] {
   lappend by_height [lrange $entry 1 end]
 }
 set next 0
@@ -442,9 +478,23 @@ foreach entry $tile_chains {
     ${tile_name}_scan_out_${tile_chain}_column
   incr repeaters 4
 
-  set chain_length($chain) [expr {[llength $order] + $tile_length}]
-  dict set report_lines $chain [format "chain %d clock clk length %d own %d wire_um %.0f %s through %s/%d %d" \
-    $chain $chain_length($chain) [llength $order] $wire [names $order] $tile_name $tile_chain $tile_length]
+  # the tail flip-flops take the wire from the column's repeater, and their
+  # buffer drives the block's scan output pin
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set from_tile [$bterm getNet]
+  $bterm disconnect
+  if {[$from_tile getName] eq [$bterm getName]} {
+    $from_tile rename "${tile_name}_scan_out_${tile_chain}"
+  }
+  set behind [move_synchroniser [loop_order $tail($chain) [um [lindex [$bterm getFirstPinLocation] 2]]]]
+  lassign [stitch $behind $from_tile] previous tail_wire
+  $bterm connect [tail_buffer [lindex $behind end] $previous "scan_out_buffer_$chain"]
+
+  set own [expr {[llength $order] + [llength $behind]}]
+  set chain_length($chain) [expr {$own + $tile_length}]
+  dict set report_lines $chain [format "chain %d clock clk length %d own %d wire_um %.0f %s through %s/%d %d behind %d" \
+    $chain $chain_length($chain) $own [expr {$wire + $tail_wire}] [names $order] $tile_name $tile_chain $tile_length \
+    [llength $behind]]
 }
 
 # balance of the clk chains

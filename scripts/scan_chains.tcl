@@ -142,6 +142,7 @@ if {$tile_chain_count > $chain_count} {
 set on_chains [dict create]
 set lengths [dict create]
 set owns [dict create]
+set behinds [dict create]
 set lines {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in "scan_in\[$chain\]"
@@ -215,15 +216,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # Chain i of tile k is the block's chain k times the chains of a tile plus
-  # i. Flip-flops of the block may stand ahead of the tile, none behind it.
+  # i. Flip-flops of the block may stand ahead of the tile and behind it.
   if {$chain < $tile_chain_count} {
     set expected [list [lindex $tiles [expr {$chain / $chains_per_tile}]] [expr {$chain % $chains_per_tile}]]
     if {[llength $crossed] != 1 || [lindex $crossed 0] ne $expected} {
       error "scan chains: chain $chain crosses {$crossed}, not chain [lindex $expected 1] of [lindex $expected 0] alone"
     }
-    if {$after_tile} {
-      error "scan chains: chain $chain passes $after_tile flip-flops behind [lindex $expected 0]"
-    }
+    dict set behinds $chain $after_tile
     set own [expr {$length - [lindex [dict get $tile_chains [lindex $expected 1]] 0]}]
     dict set owns $chain $own
     lappend lines [format "chain %d length %d inversions %d through %s own %d" $chain $length $inversions \
@@ -252,11 +251,15 @@ if {![file readable $flow_report]} {
 set channel [open $flow_report]
 set flow_lengths [dict create]
 set flow_owns [dict create]
+set flow_behinds [dict create]
 while {[gets $channel line] >= 0} {
   if {[regexp {^chain (\d+) (?:clock \S+ )?length (\d+)\y} $line -> chain length]} {
     dict set flow_lengths $chain $length
     if {[regexp {^chain \d+ clock \S+ length \d+ own (\d+) } $line -> own]} {
       dict set flow_owns $chain $own
+    }
+    if {[regexp { behind (\d+)$} $line -> behind]} {
+      dict set flow_behinds $chain $behind
     }
   } elseif {![regexp {^tile chains \d+ repeaters$} $line]
             && ![regexp {^clk chains \d+ mean [0-9.]+ longest \d+ shortest \d+ over_mean_pct [0-9.]+$} $line]} {
@@ -272,6 +275,11 @@ for {set chain $tile_chain_count} {$chain < $chain_count} {incr chain} {
 dict for {chain length} $flow_lengths {
   if {![dict exists $lengths $chain] || [dict get $lengths $chain] != $length} {
     error "scan chains: chain $chain has length [expr {[dict exists $lengths $chain] ? [dict get $lengths $chain] : {none}}] in the netlist, $length in $flow_report"
+  }
+}
+dict for {chain behind} $behinds {
+  if {![dict exists $flow_behinds $chain] || [dict get $flow_behinds $chain] != $behind} {
+    error "scan chains: chain $chain passes $behind flip-flops behind its tile in the netlist, [expr {[dict exists $flow_behinds $chain] ? [dict get $flow_behinds $chain] : {none}}] in $flow_report"
   }
 }
 dict for {chain own} $flow_owns {
