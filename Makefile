@@ -263,12 +263,13 @@ $(TILE)/reports/routed.png: export IMAGE_WIRES := true
 $(TILE)/reports/spares.png: export IMAGE_DEF := $(TILE)/final.def
 $(TILE)/reports/spares.png: export IMAGE_WIRES := false
 $(TILE)/reports/spares.png: export IMAGE_HIGHLIGHT := spare_*
+$(TILE)/reports/spares.png: IMAGE_GUI := -gui
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
 $(TILE)/reports/placed.png: $(TILE)/placed.odb scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/spares.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/%.png:
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \
+	QT_QPA_PLATFORM=offscreen openroad $(IMAGE_GUI) -exit -no_splash scripts/layout_image.tcl \
 	  > $(TILE)/logs/image_$*.log 2>&1 || { tail -20 $(TILE)/logs/image_$*.log; exit 1; }
 	@test -s $@
 
