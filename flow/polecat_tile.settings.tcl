@@ -46,9 +46,10 @@ set endcap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # spare groups, a grid of 6 by 4 over the core so that every cell lies
-# within 14 um of one
+# within spare_reach um of one
 set spare_grid_columns 6
 set spare_grid_rows 4
+set spare_reach 15.0
 set spare_halves {
   {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R
     NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R}

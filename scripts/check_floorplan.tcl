@@ -220,6 +220,62 @@ proc source_through_repeaters {net} {
   return ""
 }
 
+# spare groups, every cell within spare_reach of one
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[odb::dbStringProperty_find $inst spare] eq "NULL"} {
+    continue
+  }
+  if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+    miss "spare [$inst getName] names no group"
+    continue
+  }
+  set box [$inst getBBox]
+  if {[dict exists $groups $group]} {
+    lassign [dict get $groups $group] left bottom right top
+    dict set groups $group [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+  } else {
+    dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach problem [spare_problems $block] {
+  miss $problem
+}
+if {![dict size $groups]} {
+  miss "the layout holds no spare cells"
+} else {
+  set farthest 0.0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [odb::dbStringProperty_find $inst spare] ne "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest {}
+    dict for {group extent} $groups {
+      lassign $extent left bottom right top
+      set dx [expr {max(0.0, max($left - $x, $x - $right))}]
+      set dy [expr {max(0.0, max($bottom - $y, $y - $top))}]
+      set distance [expr {hypot($dx, $dy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  set farthest [ord::dbu_to_microns [expr {round($farthest)}]]
+  tell [format "spare groups %d, farthest cell %.1f um from one (%s)" [dict size $groups] $farthest $farthest_cell]
+  if {$farthest > $spare_reach} {
+    miss [format "cell %s lies %.1f um from the nearest spare group, over %.1f um" $farthest_cell $farthest $spare_reach]
+  }
+}
+
 # every flip-flop a scan flip-flop, but those with an asynchronous reset
 set scan_flops {}
 foreach inst [$block getInsts] {
