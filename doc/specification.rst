@@ -406,6 +406,62 @@ Channels carry wires, with one exception: a strip of rows 6.48 um wide runs down
 The eight tile clock pins and the 64 tile scan wires lie in that channel, up to 370 um from the column, so the strip holds the tiles' clock tree, the scan repeaters and their repair buffers, and global placement keeps every other cell out of it.
 The M7 straps are set so that one VDD and one VSS strap cross the strip.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late functional fix can be made in the metal layers alone.
+A group holds two halves in two neighbouring rows, each with its own tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use in a fix
+   * - ``SDFHx1``
+     - 4
+     - a new state bit, such as a sticky status bit, or a signal delayed by a cycle
+   * - ``INVx2``
+     - 2
+     - an inverted condition or a polarity fix
+   * - ``BUFx2``
+     - 2
+     - a repeater, or delay on a short path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an added term in an enable, a set or a clear
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a two-way select (with an inverter, a multiplexer), or a set and hold term of a sticky bit
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - an inverted bit, or one more bit of an equality compare, joined to the old result with a NAND or NOR
+   * - ``TIELOx1``
+     - 2
+     - holds every input of its half low
+
+All are RVT cells.
+A sticky status bit takes one flip-flop, a NOR and an inverter to hold the bit or set it on its event, and a NAND or NOR for its clear.
+A compare widened by one bit takes an XNOR and a NAND or NOR.
+Larger fixes can take cells from neighbouring groups.
+
+The groups are placed, fixed, after the taps and before global placement, each on the free sites nearest its grid point.
+The tile has a 6 x 4 grid over its core, one group in every 18.96 x 18.77 um cell, so no point of the core is more than 13.3 um from a group's centre.
+The top has a 3 x 6 grid over the column and eight groups down the strip.
+The strip's groups hold the gates only: in a trial with flip-flops there, the column's clock tree was drawn 130 um west to reach them, and its latency rose by 19 ps, which every tile pin then had to follow.
+A tile holds 24 groups of 18 cells (432 in all), and the top 26 groups (18 x 18 + 8 x 14 = 436 cells).
+
+Outputs stay open.
+The flip-flops are clocked by ``clk``, so they are sinks of each level's clock tree, and they are stitched into the scan chains like every other flip-flop, with D held low.
+A flip-flop taken into use is then already clocked, balanced and on a chain, and the chain keeps its length.
+Gates, tie cells and tie nets are ``dont_touch``.
+The flip-flops cannot be, because the scan stitch and the tree builder connect their ``SE``, ``SI`` and ``CLK`` pins, and the layout database refuses a new connection to a ``dont_touch`` cell.
+Instead every spare carries a property with its master, place and orientation, and each stage checks all spares before it writes its database: same master, place and orientation, placed FIRM, gates still ``dont_touch``, inputs on a spare tie, gates' outputs open and none missing (``scripts/design_checks.tcl``).
+An ECO change that swaps one spare's master (``tests/cases/eco_spare_swapped.tcl``) stops the ECO stage there.
+
+The cell reports give the spares on lines of their own.
+Their SLVT share is that of the function's cells without the spares, and their utilisation includes the spares.
+
 Power grid
 ----------
 
