@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``1b00aa4``, tagged ``v1.0``.
+Release 1.0 is commit ``1b00aa4``, as the release table ``releases.rst`` lists it; the repository carries no tag for it.
 It was built in a fresh clone of the repository at that commit, with ``build/`` a link to an empty folder outside the checkout and HOME an empty temporary folder, on the machine's environment and nothing else.
 The steps ran one after the other, as a new user would run them, with every layout stage on four threads and each sign-off command on eight.
 The whole run took 5,310 s, from 23:13 UTC on 2026-12-21 to 00:42 UTC on 2026-12-22.

@@ -1,0 +1,20 @@
+Releases
+========
+
+A release is named by the commit it was built and signed off from.
+The repository carries no tags, so this table is the list of releases.
+Each release builds from its own commit with ``make``, as its record describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Record
+     - Verdict under ``--release``
+     - Base layers
+   * - 1.0
+     - ``1b00aa4``
+     - ``release_1_0.rst``
+     - SIGNOFF PASS at both levels
+     - first base, no spare cells
