@@ -166,18 +166,18 @@ $(HANDOFF)/sdc_check_block.txt: $(call sdc_check_reports,polecat_mtp) scripts/ha
 	python3 scripts/handoff_sdc_compare.py --out $@ --tolerance-ps $(SDC_CHECK_TOLERANCE_PS) $(call sdc_check_runs,polecat_mtp)
 
 # manifests
-model_column = the $(1) netlist and SPEF, $(2) at $(3), in $(HANDOFF)/model_check_$(4).txt
+model_column = the $(1) netlist and SPEF, $(2), in $(HANDOFF)/model_check_$(3).txt
 sdc_column = read alone by OpenSTA with the hand-off netlist, and timed against the project's constraints at SS, TT and FF, in $(HANDOFF)/sdc_check_$(2).txt
 # $(call manifest_entries,level,source folder,checks of the netlist and SPEF,tile or block)
 define manifest_entries
   --entry $(1).gds $(2)/final.gds "layout, fill included" "design rule and LVS checks of sign-off" \
   --entry $(1).lef $(2)/views/$(1).lef "abstract" "$(if $(filter polecat_tile,$(1)),the top's placement and routing over it,not checked here)" \
   --entry $(1).v $(2)/views/$(1).v "final netlist without fill" "$(3) and the constraint check" \
-  --entry $(1)_ss.lib $(2)/views/$(1)_ss.lib "timing model at SS" "$(call model_column,$(1),setup,SS,$(4))" \
-  --entry $(1)_tt.lib $(2)/views/$(1)_tt.lib "timing model at TT" "not compared" \
-  --entry $(1)_ff.lib $(2)/views/$(1)_ff.lib "timing model at FF" "$(call model_column,$(1),hold,FF,$(4))" \
+  --entry $(1)_ss.lib $(2)/views/$(1)_ss.lib "timing model at SS" "$(call model_column,$(1),setup at SS in modes func and shift,$(4))" \
+  --entry $(1)_tt.lib $(2)/views/$(1)_tt.lib "timing model at TT" "$(call model_column,$(1),setup and hold at TT in mode func,$(4))" \
+  --entry $(1)_ff.lib $(2)/views/$(1)_ff.lib "timing model at FF" "$(call model_column,$(1),hold at FF in modes func and shift,$(4))" \
   --entry $(1)_ss.spef $(2)/views/$(1)_ss.spef "parasitics at SS" "$(3) and the constraint check" \
-  --entry $(1)_tt.spef $(2)/views/$(1)_tt.spef "parasitics at TT" "the constraint check" \
+  --entry $(1)_tt.spef $(2)/views/$(1)_tt.spef "parasitics at TT" "the model check at TT and the constraint check" \
   --entry $(1)_ff.spef $(2)/views/$(1)_ff.spef "parasitics at FF" "$(3) and the constraint check" \
   --entry $(1).func.sdc constraints/$(1).func.sdc "functional mode, the mode of the timing models" "$(call sdc_column,$(1),$(4))" \
   --entry $(1).shift.sdc constraints/$(1).shift.sdc "scan shift mode" "$(call sdc_column,$(1),$(4))" \
@@ -206,18 +206,31 @@ $(HANDOFF)/polecat_mtp/MANIFEST.rst: $(TOP_HANDOFF) $(HANDOFF)/model_check_block
 
 # Model check. Each timing model is timed in a wrapper that holds it as one
 # cell, and the same ports are timed on the netlist and SPEF it was written
-# from. Setup at SS, hold at FF, a session each.
+# from, a session for each mode, corner and check: setup at SS and TT and
+# hold at TT and FF in functional mode, and in shift mode, whose constraints
+# the models were not written from, setup at SS and hold at FF.
+MODEL_RUNS := func_ss_setup func_ff_hold func_tt_setup func_tt_hold shift_ss_setup shift_ff_hold
 model-check: $(HANDOFF)/model_check_block.txt $(HANDOFF)/model_check_tile.txt
-	@head -q -n 5 $^
+	@head -q -n 13 $^
 
 # The allowance is the setup margin of the layout repairs. It must be kept
 # by the integrator as the error of an optimistic model.
 MODEL_ALLOWANCE_PS := 10
 
-model_corner = $(if $(filter %_ss.txt,$@),slow,fast)
+# a report's name gives its view, mode, corner and check
+model_run = $(subst _, ,$(basename $(notdir $@)))
+model_mode = $(word 3,$(model_run))
+model_corner = $(word 4,$(model_run))
+model_sdc = constraints/$(1).$(model_mode).sdc constraints/$(1).drivers.sdc
+MODEL_SDC_TOP := $(foreach mode,func shift drivers,constraints/polecat_mtp.$(mode).sdc)
+MODEL_SDC_TILE := $(foreach mode,func shift drivers,constraints/polecat_tile.$(mode).sdc)
+MODEL_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/polecat_mtp_$(corner).lib)
+MODEL_TILE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(TILE)/views/polecat_tile_$(corner).lib)
 .PRECIOUS: $(foreach view,block_model block_flat tile_macro tile_model tile_netlist,$(MODEL_CHECK)/stamps/$(view)_%)
 $(MODEL_CHECK)/%.txt: export CHECK_REPORT = $@
-$(MODEL_CHECK)/%.txt: export CHECK_CORNER = $(model_corner)
+$(MODEL_CHECK)/%.txt: export CHECK_MODE = $(model_mode)
+$(MODEL_CHECK)/%.txt: export CHECK_CORNER = $(call corner_name,$(model_corner))
+$(MODEL_CHECK)/%.txt: export CHECK_SIDE = $(if $(filter setup,$(word 5,$(model_run))),max,min)
 
 $(MODEL_CHECK)/polecat_mtp_model.v: $(TOP)/views/polecat_mtp.v scripts/model_wrapper.py
 	@mkdir -p $(@D)
@@ -228,74 +241,79 @@ $(MODEL_CHECK)/polecat_tile_model.v: $(TILE)/views/polecat_tile.v scripts/model_
 
 # block model and the flat block, whose session also times the tile pins
 $(MODEL_CHECK)/block_model_%.txt: export CHECK_VIEW := model
-$(MODEL_CHECK)/block_model_%.txt: export CHECK_SDC := $(TOP_SDC)
+$(MODEL_CHECK)/block_model_%.txt: export CHECK_SDC = $(call model_sdc,polecat_mtp)
 $(MODEL_CHECK)/block_model_%.txt: export MODEL_NETLIST := $(MODEL_CHECK)/polecat_mtp_model.v
-$(MODEL_CHECK)/block_model_%.txt: export MODEL_LIB = $(TOP)/views/polecat_mtp_$*.lib
+$(MODEL_CHECK)/block_model_%.txt: export MODEL_LIB = $(TOP)/views/polecat_mtp_$(model_corner).lib
 $(MODEL_CHECK)/block_model_%.txt: export MODEL_LEF := $(TOP)/views/polecat_mtp.lef
-$(MODEL_CHECK)/stamps/block_model_%: $(MODEL_CHECK)/polecat_mtp_model.v $(TOP)/views/polecat_mtp_%.lib \
-  $(TOP)/views/polecat_mtp.lef scripts/model_check.tcl $(TOP_SDC) FORCE
+$(MODEL_CHECK)/stamps/block_model_%: $(MODEL_CHECK)/polecat_mtp_model.v $(MODEL_TOP_LIBS) \
+  $(TOP)/views/polecat_mtp.lef scripts/model_check.tcl $(MODEL_SDC_TOP) FORCE
 	$(stamp)
 $(MODEL_CHECK)/block_model_%.txt: $(MODEL_CHECK)/stamps/block_model_%
 	$(call layout,polecat_mtp,scripts/model_check.tcl,$(MODEL_CHECK)/logs/block_model_$*.log)
 
 $(MODEL_CHECK)/block_flat_%.txt: export CHECK_VIEW := flat
-$(MODEL_CHECK)/block_flat_%.txt: export CHECK_SDC := $(TOP_SDC)
+$(MODEL_CHECK)/block_flat_%.txt: export CHECK_SDC = $(call model_sdc,polecat_mtp)
 $(MODEL_CHECK)/block_flat_%.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
-$(MODEL_CHECK)/block_flat_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$*.spef
+$(MODEL_CHECK)/block_flat_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$(model_corner).spef
 $(MODEL_CHECK)/block_flat_%.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v
 $(MODEL_CHECK)/block_flat_%.txt: export TOP_SPEF := $(TOP)/views/polecat_mtp.spef
-$(MODEL_CHECK)/stamps/block_flat_%: $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_%.lib \
-  $(TOP_VIEWS) scripts/model_check.tcl $(TOP_SDC) FORCE
+$(MODEL_CHECK)/stamps/block_flat_%: $(TILE)/views/polecat_tile.v $(MODEL_TILE_LIBS) \
+  $(TOP_VIEWS) scripts/model_check.tcl $(MODEL_SDC_TOP) FORCE
 	$(stamp)
 $(MODEL_CHECK)/block_flat_%.txt: $(MODEL_CHECK)/stamps/block_flat_%
 	$(call layout,polecat_mtp,scripts/model_check.tcl,$(MODEL_CHECK)/logs/block_flat_$*.log)
 
 # the top with the tile as a cell of its timing model
 $(MODEL_CHECK)/tile_macro_%.txt: export CHECK_VIEW := macro
-$(MODEL_CHECK)/tile_macro_%.txt: export CHECK_SDC := $(TOP_SDC)
-$(MODEL_CHECK)/tile_macro_%.txt: export TILE_CORNER_LIB = $(TILE)/views/polecat_tile_$*.lib
+$(MODEL_CHECK)/tile_macro_%.txt: export CHECK_SDC = $(call model_sdc,polecat_mtp)
+$(MODEL_CHECK)/tile_macro_%.txt: export TILE_CORNER_LIB = $(TILE)/views/polecat_tile_$(model_corner).lib
 $(MODEL_CHECK)/tile_macro_%.txt: export TILE_LEF := $(TILE)/views/polecat_tile.lef
 $(MODEL_CHECK)/tile_macro_%.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v
 $(MODEL_CHECK)/tile_macro_%.txt: export TOP_SPEF := $(TOP)/views/polecat_mtp.spef
-$(MODEL_CHECK)/stamps/tile_macro_%: $(TILE)/views/polecat_tile_%.lib $(TILE)/views/polecat_tile.lef \
-  $(TOP_VIEWS) scripts/model_check.tcl $(TOP_SDC) FORCE
+$(MODEL_CHECK)/stamps/tile_macro_%: $(MODEL_TILE_LIBS) $(TILE)/views/polecat_tile.lef \
+  $(TOP_VIEWS) scripts/model_check.tcl $(MODEL_SDC_TOP) FORCE
 	$(stamp)
 $(MODEL_CHECK)/tile_macro_%.txt: $(MODEL_CHECK)/stamps/tile_macro_%
 	$(call layout,polecat_mtp,scripts/model_check.tcl,$(MODEL_CHECK)/logs/tile_macro_$*.log)
 
 # tile model and tile netlist at the tile's own boundary
 $(MODEL_CHECK)/tile_model_%.txt: export CHECK_VIEW := model
-$(MODEL_CHECK)/tile_model_%.txt: export CHECK_SDC := $(TILE_SDC)
+$(MODEL_CHECK)/tile_model_%.txt: export CHECK_SDC = $(call model_sdc,polecat_tile)
 $(MODEL_CHECK)/tile_model_%.txt: export MODEL_NETLIST := $(MODEL_CHECK)/polecat_tile_model.v
-$(MODEL_CHECK)/tile_model_%.txt: export MODEL_LIB = $(TILE)/views/polecat_tile_$*.lib
+$(MODEL_CHECK)/tile_model_%.txt: export MODEL_LIB = $(TILE)/views/polecat_tile_$(model_corner).lib
 $(MODEL_CHECK)/tile_model_%.txt: export MODEL_LEF := $(TILE)/views/polecat_tile.lef
-$(MODEL_CHECK)/stamps/tile_model_%: $(MODEL_CHECK)/polecat_tile_model.v $(TILE)/views/polecat_tile_%.lib \
-  $(TILE)/views/polecat_tile.lef scripts/model_check.tcl $(TILE_SDC) FORCE
+$(MODEL_CHECK)/stamps/tile_model_%: $(MODEL_CHECK)/polecat_tile_model.v $(MODEL_TILE_LIBS) \
+  $(TILE)/views/polecat_tile.lef scripts/model_check.tcl $(MODEL_SDC_TILE) FORCE
 	$(stamp)
 $(MODEL_CHECK)/tile_model_%.txt: $(MODEL_CHECK)/stamps/tile_model_%
 	$(call layout,polecat_tile,scripts/model_check.tcl,$(MODEL_CHECK)/logs/tile_model_$*.log)
 
 $(MODEL_CHECK)/tile_netlist_%.txt: export CHECK_VIEW := netlist
-$(MODEL_CHECK)/tile_netlist_%.txt: export CHECK_SDC := $(TILE_SDC)
+$(MODEL_CHECK)/tile_netlist_%.txt: export CHECK_SDC = $(call model_sdc,polecat_tile)
 $(MODEL_CHECK)/tile_netlist_%.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
-$(MODEL_CHECK)/tile_netlist_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$*.spef
-$(MODEL_CHECK)/stamps/tile_netlist_%: $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_%.lib \
-  scripts/model_check.tcl $(TILE_SDC) FORCE
+$(MODEL_CHECK)/tile_netlist_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$(model_corner).spef
+$(MODEL_CHECK)/stamps/tile_netlist_%: $(TILE)/views/polecat_tile.v $(MODEL_TILE_LIBS) \
+  scripts/model_check.tcl $(MODEL_SDC_TILE) FORCE
 	$(stamp)
 $(MODEL_CHECK)/tile_netlist_%.txt: $(MODEL_CHECK)/stamps/tile_netlist_%
 	$(call layout,polecat_tile,scripts/model_check.tcl,$(MODEL_CHECK)/logs/tile_netlist_$*.log)
 
-# comparisons, setup reports first and hold reports second in each section
-model_pair = $(MODEL_CHECK)/$(1)_ss.txt $(MODEL_CHECK)/$(2)_ss.txt $(MODEL_CHECK)/$(1)_ff.txt $(MODEL_CHECK)/$(2)_ff.txt
+# comparisons, the setup reports first and the hold reports second in each
+# section: functional mode at SS and FF, at TT, and shift mode at SS and FF
+model_pair = $(MODEL_CHECK)/$(1)_$(3).txt $(MODEL_CHECK)/$(2)_$(3).txt $(MODEL_CHECK)/$(1)_$(4).txt $(MODEL_CHECK)/$(2)_$(4).txt
+model_sections = --section "$(1)" $(2) $(call model_pair,$(3),$(4),func_ss_setup,func_ff_hold) \
+  --section "$(1) at TT" $(2) $(call model_pair,$(3),$(4),func_tt_setup,func_tt_hold) \
+  --section "$(1) in shift mode" $(2) $(call model_pair,$(3),$(4),shift_ss_setup,shift_ff_hold)
+model_reports = $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK)/$(1)_$(run).txt $(MODEL_CHECK)/$(2)_$(run).txt)
 
-$(HANDOFF)/model_check_block.txt: $(call model_pair,block_model,block_flat) scripts/model_check.py
+$(HANDOFF)/model_check_block.txt: $(call model_reports,block_model,block_flat) scripts/model_check.py
 	@mkdir -p $(@D)
 	python3 scripts/model_check.py --out $@ --allowance-ps $(MODEL_ALLOWANCE_PS) \
-	  --section "block ports" port $(call model_pair,block_model,block_flat)
+	  $(call model_sections,block ports,port,block_model,block_flat)
 
-$(HANDOFF)/model_check_tile.txt: $(call model_pair,tile_macro,block_flat) $(call model_pair,tile_model,tile_netlist) \
+$(HANDOFF)/model_check_tile.txt: $(call model_reports,tile_macro,block_flat) $(call model_reports,tile_model,tile_netlist) \
   scripts/model_check.py
 	@mkdir -p $(@D)
 	python3 scripts/model_check.py --out $@ --allowance-ps $(MODEL_ALLOWANCE_PS) \
-	  --section "tile pins in the top" pin $(call model_pair,tile_macro,block_flat) \
-	  --section "tile ports" port $(call model_pair,tile_model,tile_netlist)
+	  $(call model_sections,tile pins in the top,pin,tile_macro,block_flat) \
+	  $(call model_sections,tile ports,port,tile_model,tile_netlist)

@@ -25,7 +25,7 @@ def read_report(path, kind, side):
     for number, line in enumerate(lines, 1):
         fields = line.split()
         where = "%s line %d" % (path, number)
-        if len(fields) == 2 and fields[0] in ("view", "corner", "side"):
+        if len(fields) == 2 and fields[0] in ("view", "mode", "corner", "side"):
             header[fields[0]] = fields[1]
         elif len(fields) == 2 and fields[0] in ("ports", "pins", "pins_checked_through"):
             if fields[0] == kind + "s":
@@ -60,8 +60,9 @@ def read_report(path, kind, side):
 def compare(model_path, flat_path, kind, side):
     model_header, model = read_report(model_path, kind, side)
     flat_header, flat = read_report(flat_path, kind, side)
-    if model_header.get("corner") != flat_header.get("corner"):
-        raise CheckError("%s and %s are at different corners" % (model_path, flat_path))
+    for key in ("mode", "corner"):
+        if not model_header.get(key) or model_header.get(key) != flat_header.get(key):
+            raise CheckError("%s and %s differ in %s" % (model_path, flat_path, key))
     if set(model) != set(flat):
         only = sorted(set(model) ^ set(flat))
         raise CheckError("%d %ss are in one of %s and %s only, such as %s" % (

@@ -1,16 +1,23 @@
 source [file join [file dirname [info script]] design_checks.tcl]
 
 set view $::env(CHECK_VIEW)
+set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
+set side $::env(CHECK_SIDE)
 set report_file $::env(CHECK_REPORT)
 set sdc_files $::env(CHECK_SDC)
 if {$view ni {model netlist flat macro}} {
   error "model check: no view $view"
 }
-if {$corner ni {slow fast}} {
+if {$mode ni {func shift}} {
+  error "model check: no mode $mode"
+}
+if {$corner ni {slow typical fast}} {
   error "model check: no corner $corner"
 }
-set side [dict get {slow max fast min} $corner]
+if {$side ni {max min}} {
+  error "model check: no side $side"
+}
 set inputs [list $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env([string toupper $corner]_LIB_FILES) {*}$sdc_files]
 foreach name {MODEL_NETLIST MODEL_LIB MODEL_LEF TILE_NETLIST TILE_SPEF TILE_CORNER_LIB TILE_LEF TOP_NETLIST TOP_SPEF} {
   if {[info exists ::env($name)]} {
@@ -124,6 +131,7 @@ proc path_kind {port direction} {
 
 set report [open $report_file w]
 puts $report "view $view"
+puts $report "mode $mode"
 puts $report "corner $corner"
 puts $report "side $side"
 
@@ -234,4 +242,4 @@ if {[llength $tiles]} {
   }
 }
 close $report
-puts "model check: $view at $corner written to $report_file"
+puts "model check: $view in mode $mode at $corner, side $side, written to $report_file"
