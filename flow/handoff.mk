@@ -166,6 +166,7 @@ $(HANDOFF)/sdc_check_block.txt: $(call sdc_check_reports,polecat_mtp) scripts/ha
 	python3 scripts/handoff_sdc_compare.py --out $@ --tolerance-ps $(SDC_CHECK_TOLERANCE_PS) $(call sdc_check_runs,polecat_mtp)
 
 # manifests
+comma := ,
 model_column = the $(1) netlist and SPEF, $(2), in $(HANDOFF)/model_check_$(3).txt
 sdc_column = read alone by OpenSTA with the hand-off netlist, and timed against the project's constraints at SS, TT and FF, in $(HANDOFF)/sdc_check_$(2).txt
 # $(call manifest_entries,level,source folder,checks of the netlist and SPEF,tile or block)
@@ -194,7 +195,7 @@ $(HANDOFF)/polecat_tile/MANIFEST.rst: $(TILE_HANDOFF) $(HANDOFF)/model_check_til
   $(TILE)/reports/route_timing_ss.txt $(TILE)/reports/route_timing_ff.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $@ --title "polecat_tile hand-off views" \
 	  --signoff $(BUILD)/signoff/polecat_tile/report.json --note "$(MODEL_NOTE)" --note "$(SDC_NOTE)" \
-	  $(call manifest_entries,polecat_tile,$(TILE),routed timing at SS and FF in $(TILE)/reports and the model check,tile)
+	  $(call manifest_entries,polecat_tile,$(TILE),routed timing at SS and FF in $(TILE)/reports$(comma) the model check,tile)
 
 $(HANDOFF)/polecat_mtp/MANIFEST.rst: $(TOP_HANDOFF) $(HANDOFF)/model_check_block.txt $(HANDOFF)/sdc_check_block.txt \
   $(foreach run,$(FLAT_RUNS),$(TOP)/reports/flat_$(run).txt) scripts/handoff_manifest.py
@@ -202,7 +203,7 @@ $(HANDOFF)/polecat_mtp/MANIFEST.rst: $(TOP_HANDOFF) $(HANDOFF)/model_check_block
 	  --signoff $(BUILD)/signoff/polecat_mtp/report.json --note "$(MODEL_NOTE)" --note "$(SDC_NOTE)" \
 	  --note "ASAP7 has one set of extraction rules, so the three SPEF files hold the same parasitics of one extraction." \
 	  --note "The SPEF holds the top's own wires. Flat timing adds the tile's netlist and SPEF for each of the eight instances." \
-	  $(call manifest_entries,polecat_mtp,$(TOP),flat timing of both levels in $(TOP)/reports/flat_*.txt and the model check,block)
+	  $(call manifest_entries,polecat_mtp,$(TOP),flat timing of both levels in $(TOP)/reports/flat_*.txt$(comma) the model check,block)
 
 # Model check. Each timing model is timed in a wrapper that holds it as one
 # cell, and the same ports are timed on the netlist and SPEF it was written
