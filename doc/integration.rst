@@ -8,7 +8,8 @@ The chip integrator receives the block GDS, its LEF and Liberty views, the netli
 Views
 -----
 
-``make handoff`` copies the views of both levels into ``build/handoff/polecat_tile/`` and ``build/handoff/polecat_mtp/``, each with a ``MANIFEST.rst`` that gives every file's content and sha256.
+``make handoff`` copies the views of both levels into ``build/handoff/polecat_tile/`` and ``build/handoff/polecat_mtp/``, writes their constraint files there, and adds a ``MANIFEST.rst`` to each folder that gives every file's content, sha256 and check.
+The reports of the checks stand in ``build/handoff/`` beside the two folders.
 The DEF and database of each level stay in ``build/polecat_tile/`` and ``build/polecat_mtp/``.
 
 .. list-table::
@@ -29,15 +30,15 @@ The DEF and database of each level stay in ``build/polecat_tile/`` and ``build/p
    * - tile timing models
      - ``polecat_tile/polecat_tile_{ss,tt,ff}.lib``
      - each corner written in a session of its own, from the functional constraints without driving cells
-     - SS (setup) and FF (hold) against the tile netlist and SPEF, at the tile's boundary and at every pin of the eight tiles in the top, in ``model_check_tile.txt``. TT is not compared.
+     - against the tile netlist and SPEF, at the tile's boundary and at every pin of the eight tiles in the top, in ``model_check_tile.txt``: setup at SS and TT and hold at TT and FF in functional mode, setup at SS and hold at FF in shift mode
    * - tile netlist and parasitics
      - ``polecat_tile/polecat_tile.v``, ``polecat_tile_{ss,tt,ff}.spef``
      -
      - flat timing of both levels at SS and FF
    * - tile constraints
      - ``polecat_tile/polecat_tile.{func,shift,drivers}.sdc``
-     - in ps and fF
-     - sign-off timing in modes func and shift
+     - one file for each mode and the drivers file, in ps and fF, sourcing nothing (see below)
+     - read alone by plain OpenSTA and timed against the project's constraints at SS, TT and FF, in ``sdc_check_tile.txt``
    * - block GDS
      - ``polecat_mtp/polecat_mtp.gds``
      - signals on M1 to M7, M8 and M9 power only
@@ -49,20 +50,49 @@ The DEF and database of each level stay in ``build/polecat_tile/`` and ``build/p
    * - block timing models
      - ``polecat_mtp/polecat_mtp_{ss,tt,ff}.lib``
      - each corner in a session of its own, over the tile models of that corner, from the functional constraints without driving cells
-     - SS (setup) and FF (hold) against flat timing of both levels at every block port, in ``model_check_block.txt``. TT is not compared.
+     - against flat timing of both levels at every block port, in ``model_check_block.txt``: setup at SS and TT and hold at TT and FF in functional mode, setup at SS and hold at FF in shift mode
    * - block netlist and parasitics
      - ``polecat_mtp/polecat_mtp.v``, ``polecat_mtp_{ss,tt,ff}.spef``
      - the top's own wires, with the tiles as instances. ASAP7 has one set of extraction rules, so the three files hold the same parasitics
      - flat timing of both levels at SS and FF
    * - block constraints
      - ``polecat_mtp/polecat_mtp.{func,shift,drivers}.sdc``
-     - in ps and fF
-     - sign-off timing in modes func and shift
+     - one file for each mode and the drivers file, in ps and fF, sourcing nothing (see below)
+     - read alone by plain OpenSTA and timed against the project's constraints at SS, TT and FF, in ``sdc_check_block.txt``
 
 The block's models hold its port arcs alone.
 The constraints' exceptions between ``clk`` and ``reg_clk`` are left out of them, which is harmless because they act only on paths inside the block.
 The block model can be optimistic by up to 10 ps at a port, so the integrator must keep 10 ps of setup and hold margin on every path through the block's ports.
 The reset inputs ``rst_n`` and ``reg_rst_n`` must be timed against the block's own constraints, because their recovery arcs in the model hold the clock insertion that the constraints ignore.
+The models were written in functional mode. In shift mode they were compared with the shift constraints and differ from flat timing by the same amounts as in functional mode (``runs/liberty_check.rst``).
+
+Constraints
+~~~~~~~~~~~
+
+Each level's constraints come as one file for each mode and a drivers file, which is read after the mode's file.
+The clocks are propagated, so the files are meant for the routed netlist and its parasitics.
+The port budgets of each clock count from one reference register's clock pin (``-reference_pin``): the register whose clock arrival is nearest the mean over all the clock's registers at SS, TT and FF together.
+The pin was found on the routed netlist and parasitics of this build, so the files hold for this layout only.
+
+The project's own files in ``constraints/`` find that register anew in every session with a helper of the sign-off command, which no other timer has.
+``make handoff`` writes the hand-off files from them with ``scripts/handoff_sdc.py``: the reference pins are written out, the ports that ``all_inputs -no_clocks`` names are listed, and the units are set.
+The files source nothing and depend on no variable of a session.
+They hold SDC commands and plain Tcl (``set``, ``list``, ``for``, ``lappend`` and argument expansion with ``{*}``).
+
+Each file was read with the hand-off netlist, Liberty and SPEF in a plain OpenSTA session, in which ``source`` stops the session and any warning of the reading fails the check.
+Its timing was then compared at SS, TT and FF with that of the project's files in OpenROAD, the timer of sign-off, read after the parasitics as sign-off reads them.
+The worst setup and hold slack and every port's slack and budget (the arrival at an input, the required time at an output) must agree within 2 ps, and agreed within 1.08 ps.
+The difference comes from the reference register, which sign-off picks at each corner alone.
+``runs/handoff_constraints.rst`` gives the figures, and the files as copied in release 1.0 fail this check at their ``source`` line.
+
+Timers differ in how they take a reference pin for an output delay.
+OpenSTA and OpenROAD take the pin's late clock arrival for setup and its early arrival for hold, while the timer of the layout flow takes the early arrival for setup and the late one for hold, with the common clock path credited.
+With the same constraints, the layout flow's timer gives the block's outputs up to 46 ps less slack at SS than OpenROAD, and the tile's outputs up to 20 ps less, while the input ports' slacks agree within 2.5 ps.
+The integrator must check which way the chip's timer counts before taking the output budgets at the margin.
+
+In shift mode, with ``scan_en`` holding the clock gates open, OpenSTA and OpenROAD see only the falling clock edge behind each clock gate (3,304 of the tile's 6,871 registers), so those registers' paths are not timed by them in that mode.
+The timer of the layout flow times them.
+For this reason the reference registers of the hand-off files are found by OpenROAD, which picks only registers that it clocks on the rising edge.
 
 Clocks
 ------
