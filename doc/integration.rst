@@ -211,7 +211,7 @@ Scan
 
 Each tile has four chains on ``clk``, and the top has one on ``clk`` and one on ``reg_clk``.
 Block scan bit 4 k + i is chain i of tile k, bit 32 is the top's ``clk`` chain and bit 33 its ``reg_clk`` chain.
-Each tile chain first passes a share of the top's ``clk`` flip-flops and repeaters in the channels, and ends on one more of them beside the scan pins, so that every ``clk`` chain has the same length within one flip-flop.
+Each tile chain runs from its block ``scan_in`` pin through repeaters in the channels to the tile, and from the tile through a share of the top's ``clk`` flip-flops to its block ``scan_out`` pin, so that every ``clk`` chain has the same length within one flip-flop.
 ``scan_en`` opens every clock gate and ``scan_mode`` bypasses the reset synchronisers.
 
 .. list-table::

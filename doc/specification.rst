@@ -381,8 +381,8 @@ Each tile has four chains on ``clk``.
 The top has two chains of its own, one on ``clk`` and one on ``reg_clk``.
 Block scan bit 4 k + i is chain i of tile k, bit 32 is the top's ``clk`` chain and bit 33 its ``reg_clk`` chain.
 The top's ``clk`` flip-flops are shared out so that the 33 ``clk`` chains are of equal length within one flip-flop.
-A share of them stands between each block ``scan_in`` pin and its tile chain, one flip-flop near the block's ``scan_out`` pins ends each tile chain, and chain 32 keeps the rest.
-Both ends of a tile chain are then registered in the top, so neither the tile's scan output nor the block's scan pins are timed through the channel against a port budget.
+A share of them follows each tile chain, between the tile's ``scan_out`` pin and the block's, and chain 32 keeps the rest.
+The block's ``scan_in`` pins reach the tiles as in the RTL, so that in functional mode every tile input is proved equal to the RTL's, and the block's ``scan_out`` pins are driven from the top's flip-flops, so the tile's scan output is not timed through the channel against the block's port budget.
 The longest ``clk`` chain must be within 5% of their mean length.
 Chains are stitched by location after the first global placement, and until then the RTL ties every ``scan_out`` low.
 

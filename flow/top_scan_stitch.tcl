@@ -216,46 +216,6 @@ if {$share($own_chain) < 2} {
   error "$share($own_chain) scan flip-flops on clk left for chain $own_chain"
 }
 
-# Each tile chain ends on scan_tail_flops of the top's flip-flops nearest
-# its scan output pin, so that neither the tile's output nor the block's
-# scan output pin is timed against a port budget through the channel.
-set pool {}
-foreach flop $flops(clk) {
-  lappend pool [list [[lindex $flop 0] getName] {*}$flop]
-}
-set pool [lsort -index 0 $pool]
-foreach entry $tile_chains {
-  set chain [lindex $entry 0]
-  lassign [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] found pin_x pin_y
-  set pin_x [um $pin_x]
-  set pin_y [um $pin_y]
-  set tail($chain) {}
-  for {set taken 0} {$taken < $scan_tail_flops} {incr taken} {
-    set best -1
-    set index 0
-    foreach candidate $pool {
-      lassign $candidate name inst x y
-      if {![string match *sync.stage* $name]} {
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-      }
-      incr index
-    }
-    if {$best < 0} {
-      error "no scan flip-flop on clk left for the tail of chain $chain"
-    }
-    lappend tail($chain) [lrange [lindex $pool $best] 1 end]
-    set pool [lreplace $pool $best $best]
-  }
-  if {$share($chain) < $scan_tail_flops} {
-    error "chain $chain takes $share($chain) of the top's flip-flops, fewer than its $scan_tail_flops at the tail"
-  }
-  incr share($chain) -$scan_tail_flops
-}
-
 # Bands by height. The tile chains, keyed by the gap they cross, and chain
 # 32, keyed by its scan input, take the flip-flops in order of height.
 set consumers {}
@@ -264,8 +224,12 @@ foreach entry $tile_chains {
   lappend consumers [list $chain $gap]
 }
 lappend consumers [list $own_chain [um [lindex [[$block findBTerm "scan_in\[$own_chain\]"] getFirstPinLocation] 2]]]
+set named {}
+foreach flop $flops(clk) {
+  lappend named [list [[lindex $flop 0] getName] {*}$flop]
+}
 set by_height {}
-foreach entry [lsort -real -index 3 [lsort -real -index 2 $pool]] {
+foreach entry [lsort -real -index 3 [lsort -real -index 2 [lsort -index 0 $named]]] {
   lappend by_height [lrange $entry 1 end]
 }
 set next 0
@@ -320,9 +284,9 @@ proc loop_order {flops pin_y} {
     [quarter_order $part(lower_east) 1]]
 }
 
-# A tile chain's flip-flops are taken in rows of scan_band_width towards
-# its gap, the last row westwards, so the chain ends near the repeater at
-# the column's west edge.
+# A tile chain's flip-flops in rows of scan_band_width towards its gap,
+# the last row westwards, so that one end lies near the repeater at the
+# column's west edge.
 proc gap_order {flops gap} {
   global scan_band_width
   set rows [dict create]
@@ -444,57 +408,50 @@ foreach {chain clock} $scan_chains {
     [llength $order] [llength $order] $wire [names $order]]
 }
 
-# Tile chains. The block's scan input reaches the chain's share of the
-# top's flip-flops, whose tail buffer drives the wire to the tile. No cell
-# can stand over the tiles, so the wire crosses in the gap between tile
-# rows nearest the tile's pin, from a repeater at the column's west edge
-# to one in the strip, which drives the last stretch along the strip to
-# the pin.
+# Tile chains. The block's scan input reaches the tile as in the RTL, so
+# that the tiles' inputs keep their function in functional mode, and the
+# chain's share of the top's flip-flops follows the tile, from the gap to
+# the block's scan output pin. No cell can stand over the tiles, so each
+# wire crosses in the gap between tile rows nearest the tile's pin, between
+# a repeater at the column's west edge and one in the strip, which drives
+# the stretch along the strip to or from the pin.
 set column_x [expr {$column_left + 1.0}]
 set repeaters 0
 foreach entry $tile_chains {
   lassign $entry chain tile tile_chain tile_length gap
   set tile_name [$tile getName]
-  set input [$tile findITerm "scan_in\[$tile_chain\]"]
-  set order {}
-  set wire 0.0
-  if {$share($chain)} {
-    set order [move_synchroniser [gap_order $band($chain) $gap]]
-    set old [$input getNet]
-    $input disconnect
-    drop_unread $old
-    lassign [stitch $order [port_net $block "scan_in\[$chain\]"]] previous wire
-    $input connect [tail_buffer [lindex $order end] $previous "scan_tail_buffer_$chain"]
-  }
   set near [repeater $strip_repeater [get_pins "$tile_name/scan_in\[$tile_chain\]"] {} $strip_middle $gap \
     ${tile_name}_scan_in_${tile_chain}_strip]
   repeater $channel_repeater [get_pins [$near getName]/A] {} $column_x $gap ${tile_name}_scan_in_${tile_chain}_column
 
   set output [$tile findITerm "scan_out\[$tile_chain\]"]
-  set gap [nearest_gap [lindex [centre_um [$output getBBox]] 1]]
-  set near [repeater $channel_repeater {} [get_nets [[$output getNet] getName]] $strip_middle $gap \
+  set out_gap [nearest_gap [lindex [centre_um [$output getBBox]] 1]]
+  set near [repeater $channel_repeater {} [get_nets [[$output getNet] getName]] $strip_middle $out_gap \
     ${tile_name}_scan_out_${tile_chain}_strip]
-  repeater $strip_repeater {} [get_nets [[[$near findITerm Y] getNet] getName]] $column_x $gap \
+  repeater $strip_repeater {} [get_nets [[[$near findITerm Y] getNet] getName]] $column_x $out_gap \
     ${tile_name}_scan_out_${tile_chain}_column
   incr repeaters 4
 
-  # the tail flip-flops take the wire from the column's repeater, and their
-  # buffer drives the block's scan output pin
+  # the share takes the wire from the column's repeater, and the buffer
+  # beside its last flip-flop drives the block's scan output pin
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   set from_tile [$bterm getNet]
-  $bterm disconnect
-  if {[$from_tile getName] eq [$bterm getName]} {
-    $from_tile rename "${tile_name}_scan_out_${tile_chain}"
+  set order {}
+  set wire 0.0
+  if {$share($chain)} {
+    $bterm disconnect
+    if {[$from_tile getName] eq [$bterm getName]} {
+      $from_tile rename "${tile_name}_scan_out_${tile_chain}"
+    }
+    set order [move_synchroniser [lreverse [gap_order $band($chain) $gap]]]
+    lassign [stitch $order $from_tile] previous wire
+    $bterm connect [tail_buffer [lindex $order end] $previous "scan_out_buffer_$chain"]
   }
-  set behind [move_synchroniser [loop_order $tail($chain) [um [lindex [$bterm getFirstPinLocation] 2]]]]
-  lassign [stitch $behind $from_tile] previous tail_wire
-  $bterm connect [tail_buffer [lindex $behind end] $previous "scan_out_buffer_$chain"]
 
-  set own [expr {[llength $order] + [llength $behind]}]
-  set chain_length($chain) [expr {$own + $tile_length}]
+  set chain_length($chain) [expr {[llength $order] + $tile_length}]
   dict set report_lines $chain [format "chain %d clock clk length %d own %d wire_um %.0f %s through %s/%d %d behind %d" \
-    $chain $chain_length($chain) $own [expr {$wire + $tail_wire}] [names $order] $tile_name $tile_chain $tile_length \
-    [llength $behind]]
+    $chain $chain_length($chain) [llength $order] $wire [names $order] $tile_name $tile_chain $tile_length \
+    [llength $order]]
 }
 
 # balance of the clk chains

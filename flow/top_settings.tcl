@@ -86,16 +86,15 @@ set place_seed 1
 set place_buffer BUFx4_ASAP7_75t_R
 
 # Scan. Chain 32 shifts on clk and chain 33 on reg_clk. The top's clk
-# flip-flops are shared out ahead of the tiles' chains, with scan_tail_flops
-# of them behind each, and the longest clk chain may be scan_balance_pct over
-# the mean. A tile chain's share is taken in rows of scan_band_width. Note
-# that the clock tree's latency moves with the stitch order, and with 4 um
-# rows the tiles' clock pins came 18 ps over top_insertion_limit.
+# flip-flops are shared out behind the tiles' chains, and the longest clk
+# chain may be scan_balance_pct over the mean. A tile chain's share is taken
+# in rows of scan_band_width. Note that the clock tree's latency moves with
+# the stitch order, and with 4 um rows the tiles' clock pins came 18 ps over
+# top_insertion_limit.
 set scan_chains {32 clk 33 reg_clk}
 set scan_balance_pct 5.0
 set scan_column_width 4.0
 set scan_band_width 8.0
-set scan_tail_flops 1
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set channel_repeater BUFx12f_ASAP7_75t_SL
 set strip_repeater BUFx8_ASAP7_75t_SL
