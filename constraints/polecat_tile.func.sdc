@@ -12,12 +12,12 @@ set_case_analysis 0 [get_ports scan_en]
 # port loads
 set_load 10 [all_outputs]
 
-# every tile port is registered inside the tile and, but for the scan ports,
+# every tile port is registered inside the tile and, but for the scan inputs,
 # by a register of the top, so the channel between the two takes most of the
 # cycle. of the 898 ps left after setup uncertainty, 640 ps go outside (the
 # top register's clock to output, the channel wire and its repeaters) and
 # 258 ps stay inside for the pin's buffer and wire and the port register.
-# the scan ports take the same split, their outside being a block pin and
+# the scan inputs take the same split, their outside being a block pin and
 # the top's wire to the tile.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -12,9 +12,9 @@ set_case_analysis 1 [get_ports scan_en]
 # port loads
 set_load 10 [all_outputs]
 
-# shift data passes the top unregistered between a block scan pin and the
-# tile, so the outside takes 6 ns of the 10 ns shift cycle, the tester's
-# 4 ns and the top's wire, and the tile keeps the rest
+# shift data comes to the tile from a block scan pin and leaves it for a
+# flip-flop of the top, so the outside takes 6 ns of the 10 ns shift cycle,
+# the tester's 4 ns and the top's wire, and the tile keeps the rest
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 6000 [all_inputs -no_clocks]

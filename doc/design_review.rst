@@ -160,3 +160,23 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - note
      - None: they keep the plan's tile port list and the block's bus width, drive no cell in the tile and cost one lightly used wire a tile each. The reason is given in ``doc/interface.rst``.
      - sign-off ``design`` of the tile (unread inputs listed under ``[[allow]]``)
+   * - N12
+     - The hand-off constraint files sourced a helper of the sign-off tool by an absolute path on this machine, so a chip team's timer could not read them.
+     - serious
+     - ``make handoff`` writes each level's hand-off constraints from the project's, with each clock's reference pin for the port budgets written out (found on the routed netlist at SS, TT and FF) and the inputs that ``all_inputs -no_clocks`` names listed, so they source nothing.
+     - ``make handoff``: plain OpenSTA reads each file with the hand-off netlist and nothing to source, stopping on any message, and every port's slack and budget agrees with the project's constraints within 2 ps; the 1.0 file stops at its ``source`` line (``runs/handoff_constraints.rst``)
+   * - N13
+     - The top's power and IR analysis drew each tile at 12.42 mW, typed into its sign-off file from a tile run before the ECO stage, while the release 1.0 tile draws 12.44 mW, so the top's drop did not follow the tile.
+     - minor
+     - The top's sign-off file gives no ``macro_mw``, so the sign-off command takes each tile's power from the tile's own run of the same layout and says so in a note. The IR sum and the integration tables stop unless the top drew every tile at the tile report's figure.
+     - ``make signoff`` (top's power note), ``make ir-sum``; ``tests/test_ir_sum.py`` in CI; ``runs/release_1_1.rst``
+   * - N14
+     - The README said release 1.0 was tagged, and the repository carries no tags.
+     - minor
+     - Releases are named by commit in ``runs/releases.rst``, and no document claims a tag.
+     - ``runs/releases.rst``
+   * - N15
+     - The timing-model check compared SS setup and FF hold in functional mode only.
+     - minor
+     - The check also compares setup and hold at TT in functional mode, and setup at SS and hold at FF with the shift constraints, under the same 10 ps allowance. Shift mode is compared against the functional-mode models, since the models are written from the functional constraints.
+     - ``make handoff`` (``model-check``); ``runs/liberty_check.rst``
