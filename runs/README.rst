@@ -147,6 +147,66 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,185 (top's own cells)
+   * - ``spare_cells`` tile
+     - ``c535200``
+     - tile
+     - whole sign-off, all but ``record`` (power 12.77 mW against 12.442)
+     - +30.5
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,869
+   * - ``spare_cells`` A
+     - ``c535200``, with flip-flops in the strip
+     - top
+     - global route; ECO stage stopped on 5 congested gcell edges
+     - -44.0
+     - -111.4
+     - +15.0
+     - 0
+     -
+     -
+   * - ``spare_cells`` B
+     - ``c535200``
+     - top
+     - ECO stage, block ``scan_out`` pins missing
+     - -61.4
+     -
+     - +16.2
+     - 0
+     - 0
+     -
+   * - ``spare_cells`` C
+     - ``2d62d7d``
+     - top
+     - ECO stage, block ``scan_out`` pins missing
+     - -64.4
+     -
+     - +17.0
+     - 0
+     - 0
+     -
+   * - ``spare_cells`` D
+     - ``b9192e7``
+     - top
+     - whole sign-off, FAIL on ``equiv`` and ``rtl`` (tile ``scan_in`` pins)
+     - +85.3 (flat +22.8)
+     - 0
+     - +17.4 (flat +15.0)
+     - 0
+     - 0
+     - 4,199
+   * - ``spare_cells`` E
+     - ``ad743c6``
+     - top
+     - structure, equivalence, RTL and slack groups pass
+     - +74.8 (flat +22.8)
+     - 0
+     - +16.1 (flat +15.0)
+     - 0
+     - 0
+     - 4,199
 
 Records
 -------
@@ -163,6 +223,9 @@ Records
 * ``eco_stage.rst``: the ECO stage at both levels, its repairs and the scan enable slew it cured.
 * ``liberty_check.rst``: the timing models of the block and the tile against flat timing, and the allowance the integrator must keep.
 * ``release_1_0.rst``: release 1.0 from a clean checkout, ``--release`` SIGNOFF PASS at both levels, with every own check and the steps' times.
-* ``scan_balance.rst``: the top's ``clk`` flip-flops shared out ahead of the tile chains, so every ``clk`` chain is 1,806 or 1,807 long, and the clock tree's sensitivity to the stitch.
+* ``scan_balance.rst``: the top's ``clk`` flip-flops shared out among the tile chains, so every ``clk`` chain is of one length within one flip-flop, and the clock tree's sensitivity to the stitch.
+* ``handoff_constraints.rst``: hand-off constraints that stand alone, and their check in plain OpenSTA against the project's constraints.
+* ``spare_cells.rst``: the spare groups of release 1.1, the trials at the top that moved the scan shares behind the tile chains, and the spare check seen to stop a stage.
+* ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

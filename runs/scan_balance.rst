@@ -128,3 +128,12 @@ No whole sign-off run was made, only the slack group, so the top's power, IR, DR
 ``make handoff`` and the timing-model check were not run, so ``build/handoff`` still holds the release 1.0 views of the top.
 Only the scan table of the integration notes was written.
 Written from this build, the clock table would change (insertion at SS 296.0 ps against 328.6 ps, skew 28.8 ps against 18.4 ps), the pin and port tables would not, and the power and bump tables need a whole sign-off of the top.
+
+Later change
+------------
+
+With the spare cells of release 1.1 the shares moved behind the tile chains (``spare_cells.rst``, trials C to E).
+Ahead of the tiles they fed the tiles' ``scan_in`` pins from the top's flip-flops, and the top's equivalence and RTL checks then failed on all 32 of those pins, which ``[[inserted]]`` cannot list.
+Each share now runs from the tile's ``scan_out`` pin, in the same bands by height but from the gap outwards, and the buffer beside its last flip-flop drives the block's ``scan_out`` pin.
+The trace now allows flip-flops of the block on either side of a tile and compares the count behind each tile with the stitch report: with that report edited to give chain 0 999 flip-flops behind ``u_tile_0``, it stopped with ``chain 0 passes 91 flip-flops behind its tile in the netlist, 999``.
+The failing input above with a flip-flop moved behind ``u_tile_0`` no longer applies.
