@@ -80,10 +80,10 @@ The files source nothing and depend on no variable of a session.
 They hold SDC commands and plain Tcl (``set``, ``list``, ``for``, ``lappend`` and argument expansion with ``{*}``).
 
 Each file was read with the hand-off netlist, Liberty and SPEF in a plain OpenSTA session, in which ``source`` stops the session and any warning of the reading fails the check.
-Its timing was then compared at SS, TT and FF with that of the project's files in OpenROAD, the timer of sign-off, read after the parasitics as sign-off reads them.
-The worst setup and hold slack and every port's slack and budget (the arrival at an input, the required time at an output) must agree within 2 ps, and agreed within 1.08 ps.
-The difference comes from the reference register, which sign-off picks at each corner alone.
-``runs/handoff_constraints.rst`` gives the figures, and the files as copied in release 1.0 fail this check at their ``source`` line.
+Its timing was then compared at SS, TT and FF with that of the project's files and the helper, also in OpenSTA and read after the parasitics as sign-off reads them.
+The helper picks its reference register at each corner alone, and the hand-off file one for all three corners, so every budget of a side moves by the difference of the two registers' clock arrivals at that corner (late for setup, early for hold), which the check measures: up to 2.15 ps in the tile and 1.21 ps in the block.
+The worst setup and hold slack and every port's slack and budget (the arrival at an input, the required time at an output) must agree within 0.5 ps beyond that difference, and agreed within 0.02 ps beyond it.
+``runs/handoff_constraints.rst`` gives the figures, a delay changed by 1 ps fails the check, and the files as copied in release 1.0 fail it at their ``source`` line.
 
 Timers differ in how they take a reference pin for an output delay.
 OpenSTA and OpenROAD take the pin's late clock arrival for setup and its early arrival for hold, while the timer of the layout flow takes the early arrival for setup and the late one for hold, with the common clock path credited.
@@ -239,10 +239,18 @@ The inversion count of a chain includes the inverting repeaters, so an odd count
 
 .. include:: integration_tables_scan.rst
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for a later fix in the metal layers (``doc/specification.rst``, Spare cells): 24 groups in each tile and 26 in the top, 3,892 cells over the block.
+They are in the GDS and the netlists, with their inputs tied low through their own tie cells and their outputs open.
+The spare flip-flops are sinks of ``clk`` and stages of the scan chains, so their place in a chain is counted in the chain lengths above, and in a capture cycle each takes 0.
+A fix made with them changes only the metal layers and vias of the block, and the block's views are then handed off again.
+
 What rests on estimates
 -----------------------
 
-* The top's power and IR drop take each tile's power from the tile's own run (``power.macro_mw`` in the top's sign-off file), because the tile's Liberty carries no power. A change in the tile's activity is seen at the top only when that figure is updated. The figure is 12.42 mW, from the tile's run before the ECO stage; in the release 1.0 run the tile drew 12.44 mW, 0.14% more, which would add about 0.002 percentage points to the top's drop.
+* The top's power and IR drop take each tile as one load at the power of the tile's own sign-off run of the same layout, because the tile's Liberty carries no power. The sign-off command takes that figure itself, and the IR sum stops unless the top drew every tile at it.
 * The activity comes from a simulation without cell delays, so glitch power is left out of both levels.
 * The workload's power is taken over the traffic window of one bench run at full occupancy, at TT. The limit holds at 1.25 times it, and no other workload or corner is analysed.
 * The IR drop is static. Dynamic drop and the package's resistance and inductance are not analysed, and every feed point is an ideal supply.

@@ -459,6 +459,9 @@ The flip-flops cannot be, because the scan stitch and the tree builder connect t
 Instead every spare carries a property with its master, place and orientation, and each stage checks all spares before it writes its database: same master, place and orientation, placed FIRM, gates still ``dont_touch``, inputs on a spare tie, gates' outputs open and none missing (``scripts/design_checks.tcl``).
 An ECO change that swaps one spare's master (``tests/cases/eco_spare_swapped.tcl``) stops the ECO stage there.
 
+The proof of the placed tile's equivalence with the RTL in CI takes a functional copy of the netlist without the spares, each spare flip-flop's place in its chain bridged: with them it ended without an answer, since the 96 flip-flops that the RTL lacks left the pairing of registers without a start.
+Sign-off's own equivalence and RTL checks take the final netlists with the spares.
+
 The cell reports give the spares on lines of their own.
 Their SLVT share is that of the function's cells without the spares, and their utilisation includes the spares.
 

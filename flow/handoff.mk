@@ -113,14 +113,17 @@ $(HANDOFF)/polecat_mtp/polecat_mtp.drivers.sdc: constraints/polecat_mtp.drivers.
 
 # Constraint check. Each level, mode and corner is timed three times with
 # the netlist and parasitics of the hand-off: in the flow's session on the
-# routed database with the project's constraints, in OpenROAD with the same
-# constraints and the helper as sign-off reads them, and in plain OpenSTA
-# with the hand-off constraints and nothing to source.
+# routed database with the project's constraints, in OpenSTA with the same
+# constraints and the helper, and in OpenSTA with the hand-off constraints
+# and nothing to source. The last two must agree within the tolerance beyond
+# the clock arrival difference of their reference pins at the corner, which
+# the helper's session measures. The tolerance covers the rounding of the
+# reports (0.01 ps) and of the written pin and delay values.
 SDC_CHECK := $(HANDOFF_SDC)/check
 SDC_CHECK_SESSIONS := flow helper plain
-SDC_CHECK_TOLERANCE_PS := 2
+SDC_CHECK_TOLERANCE_PS := 0.5
 
-sdc_check_timer_helper := openroad
+sdc_check_timer_helper := sta
 sdc_check_timer_plain := sta
 sdc_check_files_flow = constraints/$(1).$(2).sdc constraints/$(1).drivers.sdc
 sdc_check_files_helper = $(sdc_check_files_flow)
@@ -132,7 +135,8 @@ sdc_check_design_plain = $(HANDOFF)/$(1)/$(1).v
 # $(call sdc_check_rules,level,mode,corner,session)
 define sdc_check_rules
 $(SDC_CHECK)/stamps/$(1)_$(2)_$(3)_$(4): $(call sdc_check_design_$(4),$(1),$(2)) $(call sdc_check_files_$(4),$(1),$(2)) \
-  $(call level_views_$(1),$(3)) $(call level_macro_$(1),$(3)) $(level_macro_lef_$(1)) scripts/handoff_sdc_check.tcl FORCE
+  $(call level_views_$(1),$(3)) $(call level_macro_$(1),$(3)) $(level_macro_lef_$(1)) scripts/handoff_sdc_check.tcl \
+  $(if $(filter helper,$(4)),$(HANDOFF)/$(1)/$(1).$(2).sdc) FORCE
 	$$(stamp)
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_SESSION := $(4)
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_CORNER := $(call corner_name,$(3))
@@ -144,6 +148,7 @@ $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_MACRO_LIB := $(call level_mac
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_MACRO_LEF := $(level_macro_lef_$(1))
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_SDC := $(call sdc_check_files_$(4),$(1),$(2))
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_REPORT := $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt
+$(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: export CHECK_HANDOFF_SDC := $(HANDOFF)/$(1)/$(1).$(2).sdc
 $(SDC_CHECK)/$(1)_$(2)_$(3)_$(4).txt: $(SDC_CHECK)/stamps/$(1)_$(2)_$(3)_$(4)
 	$(if $(filter flow,$(4)),$$(call layout,$(1),scripts/handoff_sdc_check.tcl,$(SDC_CHECK)/logs/$(1)_$(2)_$(3)_$(4).log),$$(call timer_session,$(sdc_check_timer_$(4)),scripts/handoff_sdc_check.tcl,$(SDC_CHECK)/logs/$(1)_$(2)_$(3)_$(4).log))
 endef

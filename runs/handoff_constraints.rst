@@ -144,3 +144,37 @@ Not checked
 * The sessions read the SPEF of the hand-off views, not a fresh extraction as sign-off makes.
 * The drivers file holds no helper call. It is rewritten for ``all_inputs -no_clocks`` alone and checked with each mode.
 * The differences between the flow's timer and OpenROAD are listed and not judged.
+
+Revised check
+-------------
+
+In the first clean run of release 1.1 (commit ``b42d63c``) the check stopped on the tile:
+
+.. code-block:: text
+
+   func tt: setup slack seg_data[26] differs by 2.16 ps from the project's constraints, over the 2.00 ps tolerance
+
+Every port of the tile moved by the same 2.16 ps, and the project's file gave the same figures in OpenROAD and in OpenSTA, so it was neither the timers nor the rewriting.
+It is the reference register: the helper takes the register nearest the mean arrival at TT alone, and the hand-off file the one nearest it over SS, TT and FF, and their late arrivals at TT are 2.15 ps apart (119.87 and 117.72 ps).
+The 2 ps tolerance was a guess at that difference, and the new layout exceeded it.
+
+The check now takes both files in OpenSTA, so the timer is the same on both sides, and its helper session writes its constraints back out to find the registers that the helper gave them, then reports the late and early clock arrival of both registers at its corner.
+A figure of the plain session may differ from the helper session's by the arrival difference of its side (late for setup, early for hold) and 0.5 ps more, which covers the rounding of the reports and the written values.
+In the run of the release 1.1 layout every figure stayed within 0.02 ps of the arrival difference:
+
+.. code-block:: text
+
+   func ss, reference pins: clk 1.80 ps late and 1.62 ps early apart; allowed difference 2.30 ps in setup, 2.12 ps in hold
+   func ss, hand-off file against the project's with the helper, both in OpenSTA: worst |difference| 1.81 ps at setup budget cand_crossing[0] (415.49 against 413.68), 698 figures
+   func tt, reference pins: clk 2.15 ps late and 2.10 ps early apart; allowed difference 2.65 ps in setup, 2.60 ps in hold
+   func tt, hand-off file against the project's with the helper, both in OpenSTA: worst |difference| 2.16 ps at setup slack seg_data[26] (143.64 against 145.80), 698 figures
+
+With the first ``-max 640`` of the tile's functional hand-off file changed to 641 it failed at all three corners:
+
+.. code-block:: text
+
+   func ss: setup slack cfg_addr[0] differs by 2.81 ps from the project's constraints, over the 2.30 ps allowed
+   func tt: setup slack seg_data[26] differs by 3.16 ps from the project's constraints, over the 2.65 ps allowed
+   func ff: setup budget cfg_addr[0] differs by 2.24 ps from the project's constraints, over the 1.74 ps allowed
+
+The comparison with OpenROAD is no longer made, since the project's file gave the same figures in OpenSTA; the flow's timer is still reported beside them.

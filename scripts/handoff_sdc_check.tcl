@@ -18,18 +18,10 @@ foreach file [list $design $spef {*}$sdc_files {*}$::env([string toupper $corner
   }
 }
 
-# design and libraries of the corner, with the abstracts in OpenROAD, whose
-# helper leaves out the blocks that they name
+# design and libraries of the corner
 if {$session eq "flow"} {
   set_thread_count $::env(THREADS)
   read_db $design
-}
-if {$session eq "helper"} {
-  set_thread_count $::env(THREADS)
-  read_lef $::env(TECH_LEF)
-  foreach lef [list {*}$::env(CELL_LEFS) {*}$macro_lef] {
-    read_lef $lef
-  }
 }
 foreach lib [list {*}$::env([string toupper $corner]_LIB_FILES) {*}$macro_lib] {
   read_liberty $lib
@@ -84,6 +76,63 @@ proc number {value what} {
 set report [open $report_file w]
 puts $report "session $session"
 puts $report "corner $corner"
+
+# The hand-off file takes one reference pin a clock for all corners, where
+# the helper takes the one nearest the mean arrival at this corner alone, so
+# their budgets differ by the two pins' clock arrivals here: the late ones
+# for setup and the early ones for hold. Both pins' arrivals are written
+# down, as the helper measures them.
+proc clock_arrivals {clock full} {
+  worst_slack -max
+  set pin [get_pins $full]
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  foreach side {max min} {
+    dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+      if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+        lappend found [format %.2f [expr {1e12 * $time}]]
+      }
+    }
+  }
+  if {[llength $found] != 2} {
+    error "constraint check: no single rising arrival of $clock at $full: $found"
+  }
+  return $found
+}
+if {$session eq "helper"} {
+  # the pins that the helper gave the project's constraints, as the timer
+  # writes them back out
+  set written [file rootname $report_file].written.sdc
+  write_sdc -no_timestamp $written
+  set own_pins {}
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+      dict set own_pins $clock $pin
+    }
+  }
+  if {![dict size $own_pins]} {
+    error "constraint check: $written gives no reference pin"
+  }
+  set channel [open $::env(CHECK_HANDOFF_SDC)]
+  set text [read $channel]
+  close $channel
+  set references [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]+)\}\]} $text]
+  if {![llength $references]} {
+    error "constraint check: $::env(CHECK_HANDOFF_SDC) names no reference pin"
+  }
+  set seen {}
+  foreach {match clock pin} $references {
+    if {$clock in $seen} {
+      continue
+    }
+    lappend seen $clock
+    set own [dict get $own_pins $clock]
+    puts $report "reference $clock [clock_arrivals $clock $pin] [clock_arrivals $clock $own]"
+  }
+}
 foreach {side label} {max setup min hold} {
   puts $report "${label}_wns_ps [number [worst_slack -$side] "worst $label slack"]"
   puts $report "${label}_failing [llength [find_timing_paths -path_delay $side -group_path_count 100000 -slack_max 0]]"

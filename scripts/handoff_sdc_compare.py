@@ -6,8 +6,8 @@ FIGURES = ("setup_wns_ps", "setup_failing", "hold_wns_ps", "hold_failing")
 PORT_FIELDS = ("setup slack", "setup budget", "hold slack", "hold budget")
 # the first pair is judged; the others show how far the flow's own timer
 # differs with the same constraints
-PAIRS = (("helper", "plain", "hand-off file in OpenSTA against the project's in OpenROAD"),
-         ("flow", "helper", "project's file in the flow's timer against OpenROAD"),
+PAIRS = (("helper", "plain", "hand-off file against the project's with the helper, both in OpenSTA"),
+         ("flow", "helper", "project's file in the flow's timer against OpenSTA"),
          ("flow", "plain", "hand-off file in OpenSTA against the project's in the flow's timer"))
 
 
@@ -24,6 +24,7 @@ def read_report(path, session):
     header = {}
     figures = {}
     ports = {}
+    references = {}
     count = None
     for number, line in enumerate(lines, 1):
         fields = line.split()
@@ -37,6 +38,11 @@ def read_report(path, session):
                 raise CheckError("%s has no number: %s" % (where, line))
         elif len(fields) == 2 and fields[0] == "ports":
             count = int(fields[1])
+        elif len(fields) == 6 and fields[0] == "reference":
+            try:
+                references[fields[1]] = tuple(float(field) for field in fields[2:])
+            except ValueError:
+                raise CheckError("%s has no number: %s" % (where, line))
         elif len(fields) == 7 and fields[0] == "port" and fields[2] in ("input", "output", "inout"):
             values = []
             for text in fields[3:]:
@@ -63,6 +69,9 @@ def read_report(path, session):
         raise CheckError("%s counts %d ports and lists %d" % (path, count, len(ports)))
     if not any(value is not None for _, values in ports.values() for value in values):
         raise CheckError("%s times no port" % path)
+    if session == "helper" and not references:
+        raise CheckError("%s gives no reference pin arrivals" % path)
+    header["references"] = references
     return header, figures, ports
 
 
@@ -114,6 +123,17 @@ def main():
             corners = {report[0].get("corner") for _, report in reports.values()}
             if len(corners) != 1:
                 raise CheckError("the reports of %s %s are at different corners" % (mode, corner))
+            # the hand-off file's reference pins arrive this much apart from
+            # the helper's own at this corner, late for setup and early for
+            # hold, which moves every budget of that side
+            arrivals = reports["helper"][1][0]["references"]
+            allowed = {
+                "setup": args.tolerance_ps + max(abs(late - own_late) for late, _, own_late, _ in arrivals.values()),
+                "hold": args.tolerance_ps + max(abs(early - own_early) for _, early, _, own_early in arrivals.values())}
+            summary.append("%s %s, reference pins: %s; allowed difference %.2f ps in setup, %.2f ps in hold" % (
+                mode, corner, ", ".join("%s %.2f ps late and %.2f ps early apart" % (clock, abs(late - own_late), abs(early - own_early))
+                                        for clock, (late, early, own_late, own_early) in sorted(arrivals.items())),
+                allowed["setup"], allowed["hold"]))
             for reference, other, title in PAIRS:
                 reference_path, reference_report = reports[reference]
                 other_path, other_report = reports[other]
@@ -121,14 +141,17 @@ def main():
                 ranked = sorted(rows, key=lambda row: (-abs(row[3] - row[2]), row[0], row[1]))
                 worst = ranked[0]
                 size = abs(worst[3] - worst[2])
+                over = [row for row in ranked if abs(row[3] - row[2]) > allowed[row[0].split("_")[0].split(" ")[0]]]
                 summary.append("%s %s, %s: worst |difference| %.2f ps at %s %s (%.2f against %.2f), %d figures" % (
                     mode, corner, title, size, worst[0], worst[1] or "of the design", worst[3], worst[2], len(rows)))
                 if only:
                     summary.append("%s %s, %s: %d figures timed in one of the two only, such as %s" % (
                         mode, corner, title, len(only), only[0]))
-                if reference == "helper" and size > args.tolerance_ps:
-                    problems.append("%s %s: %s %s differs by %.2f ps from the project's constraints, over the %.2f ps tolerance" % (
-                        mode, corner, worst[0], worst[1], size, args.tolerance_ps))
+                if reference == "helper" and over:
+                    figure, port, reference_value, other_value = over[0]
+                    problems.append("%s %s: %s %s differs by %.2f ps from the project's constraints, over the %.2f ps allowed" % (
+                        mode, corner, figure, port, abs(other_value - reference_value),
+                        allowed[figure.split("_")[0].split(" ")[0]]))
                 if reference == "helper" and only:
                     problems.append("%s %s: %d figures are timed with one of the project's and the hand-off constraints only" % (
                         mode, corner, len(only)))
@@ -143,8 +166,8 @@ def main():
     except CheckError as error:
         sys.exit("constraint check: %s" % error)
 
-    verdict = "constraint check: %s, tolerance %.2f ps for the hand-off file against the project's file in the sign-off's timer" % (
-        "fails" if problems else "passes", args.tolerance_ps)
+    verdict = ("constraint check: %s, the hand-off file against the project's file with the helper, both in OpenSTA, "
+               "within %.2f ps beyond the reference pins' arrival difference" % ("fails" if problems else "passes", args.tolerance_ps))
     with open(args.out, "w") as out:
         out.write("\n".join([verdict] + summary + problems) + "\n\n" + "\n".join(tables) + "\n")
     print(verdict)

@@ -28,7 +28,10 @@ set physical [dict keys $physical]
 puts "netlist: left out [join $physical {, }]"
 write_verilog -remove_cells $physical $::env(NETLIST)
 
-# functional copy, with the scan outputs taken off, because the RTL ties them low
+# functional copy, with the scan outputs taken off, because the RTL ties them
+# low, and without the spare cells, which the RTL lacks. a spare flip-flop
+# feeds only the scan input of the next one on its chain, which takes the
+# spare's own scan input instead.
 if {[info exists ::env(FUNCTIONAL_NETLIST)]} {
   set removed 0
   foreach bterm [$block getBTerms] {
@@ -40,5 +43,34 @@ if {[info exists ::env(FUNCTIONAL_NETLIST)]} {
   if {!$removed} {
     error "netlist: $design has no scan outputs"
   }
+  set spares 0
+  foreach net [$block getNets] {
+    if {[string match spare_*_tie_*_net [$net getName]]} {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[odb::dbStringProperty_find $inst spare] ne "NULL"} {
+      $inst setDoNotTouch 0
+      set output [$inst findITerm QN]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        set chain_in [[$inst findITerm SI] getNet]
+        set chain_out [$output getNet]
+        foreach iterm [$chain_out getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $chain_in
+          }
+        }
+        odb::dbNet_destroy $chain_out
+      }
+      odb::dbInst_destroy $inst
+      incr spares
+    }
+  }
+  if {!$spares} {
+    error "netlist: $design has no spare cells"
+  }
+  puts "netlist: $spares spare cells left out of the functional copy"
   write_verilog -remove_cells $physical $::env(FUNCTIONAL_NETLIST)
 }
