@@ -138,13 +138,13 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N7
      - The top's SLVT share was given after synthesis only, while the limit applies to the final layout, where the clock trunk, the strip's repeaters and the repair buffers are SLVT.
      - minor
-     - The cell report runs on both routed levels and gives each level's final share and the block's: 10.5% in the tile, 9.1% in the top and 10.4% over the block in release 1.0 (10.7%, 10.3% and 10.7% before the ECO stage), against 28%.
-     - ``make reports-tile cells-top``, in ``make signoff``; ``runs/clean_signoff.rst``, ``runs/release_1_0.rst``
+     - The cell report runs on both routed levels and gives each level's final share and the block's: 8.9% in the tile, 12.3% in the top and 9.2% over the block in release 1.1, of the function cells without the spares (10.5%, 9.1% and 10.4% in release 1.0), against 28%.
+     - ``make reports-tile cells-top``, in ``make signoff``; ``runs/release_1_0.rst``, ``runs/release_1_1.rst``
    * - N8
      - The block's placed instances were not given against the specification's 222,000.
      - minor
-     - The top's cell report adds the block's totals from the tile's own report: 314,270 cells, 330,422 with taps and 2,196,475 with fill in release 1.0 (308,622, 324,774 and 2,206,145 before the ECO stage). The excess over the plan comes from the larger tile at four engines and the top's repair buffers.
-     - ``make cells-top``; ``runs/clean_signoff.rst``, ``runs/release_1_0.rst``
+     - The top's cell report adds the block's totals from the tile's own report: 314,100 function cells and 3,892 spares, 334,144 with taps and 2,182,768 with fill in release 1.1 (314,270, 330,422 and 2,196,475 in release 1.0). The excess over the plan comes from the larger tile at four engines and the top's repair buffers.
+     - ``make cells-top``; ``runs/release_1_0.rst``, ``runs/release_1_1.rst``
    * - N9
      - The worst paths were described in one sentence.
      - minor

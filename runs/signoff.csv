@@ -3,32 +3,32 @@ polecat_mtp,bench_event_interval_cycles,25
 polecat_mtp,bench_latency_cycles,72
 polecat_mtp,bench_traffic_end_ns,7199
 polecat_mtp,bench_traffic_start_ns,5715
-polecat_mtp,cell_area_um2,4189.81
+polecat_mtp,cell_area_um2,4189.49
 polecat_mtp,core_area_um2,81245.2
 polecat_mtp,die_area_um2,128795
 polecat_mtp,excepted_endpoints,1064
 polecat_mtp,exceptions,18
-polecat_mtp,hold_slack_ns,0.015307
+polecat_mtp,hold_slack_ns,0.015364
 polecat_mtp,max_delays_ns,10.926
 polecat_mtp,period_ns,0.926
-polecat_mtp,power_mw,108.897
-polecat_mtp,setup_slack_ns,0.056413
+polecat_mtp,power_mw,112.063
+polecat_mtp,setup_slack_ns,0.065423
 polecat_mtp,synth_cells,16194
-polecat_mtp,timed_endpoints,20942
-polecat_mtp,wire_length_um,484976
+polecat_mtp,timed_endpoints,21086
+polecat_mtp,wire_length_um,478096
 polecat_tile,bench_event_interval_cycles,25
 polecat_tile,bench_latency_cycles,72
 polecat_tile,bench_traffic_end_ns,7199
 polecat_tile,bench_traffic_start_ns,5715
-polecat_tile,cell_area_um2,5804.47
+polecat_tile,cell_area_um2,5868.95
 polecat_tile,core_area_um2,8536.12
 polecat_tile,die_area_um2,8948.56
 polecat_tile,excepted_endpoints,0
 polecat_tile,exceptions,2
-polecat_tile,hold_slack_ns,0.014771
+polecat_tile,hold_slack_ns,0.014005
 polecat_tile,period_ns,0.926
-polecat_tile,power_mw,12.4416
-polecat_tile,setup_slack_ns,0.037171
+polecat_tile,power_mw,12.77
+polecat_tile,setup_slack_ns,0.030484
 polecat_tile,synth_cells,31339
-polecat_tile,timed_endpoints,27876
-polecat_tile,wire_length_um,155185
+polecat_tile,timed_endpoints,28068
+polecat_tile,wire_length_um,157648
