@@ -648,7 +648,7 @@ def scan_section(build, run):
     stitched_path = os.path.join(build, TOP, "reports", "scan_chains.txt")
     stitched = chain_lines(stitched_path,
                            r"chain (\d+) clock (\w+) length (\d+) own (\d+) wire_um \d+ head \S+ tail \S+"
-                           r"(?: through (\w+)/(\d+) (\d+))?",
+                           r"(?: through (\w+)/(\d+) (\d+) behind (\d+))?",
                            (r"tile chains \d+ repeaters",
                             r"clk chains \d+ mean [0-9.]+ longest \d+ shortest \d+ over_mean_pct [0-9.]+"))
     tile_path = os.path.join(build, "polecat_tile", "reports", "scan_chains.txt")
@@ -664,7 +664,7 @@ def scan_section(build, run):
     rows = []
     for chain in sorted(traced):
         length, inversions, through, own = traced[chain]
-        clock, stitched_length, stitched_own, stitched_tile, stitched_tile_chain, _ = stitched[chain]
+        clock, stitched_length, stitched_own, stitched_tile, stitched_tile_chain, _, behind = stitched[chain]
         if stitched_length != length:
             raise InputError(f"chain {chain}: the traced length {length} differs from the stitched {stitched_length}")
         if through:
@@ -676,7 +676,10 @@ def scan_section(build, run):
                                  f"them the top's, does not match chain {tile_chain} of the tile")
             if clock != tile_clocks[0]:
                 raise InputError(f"chain {chain} is stitched on {clock}, the tile shifts on {tile_clocks[0]}")
-            owner = f"top, then {literal(through)} chain {tile_chain}"
+            if behind != own:
+                raise InputError(f"{stitched_path}: chain {chain} has {own} of the top's flip-flops, {behind} of them "
+                                 f"behind the tile; the table expects all of them behind it")
+            owner = f"{literal(through)} chain {tile_chain}, then top"
         else:
             if stitched_tile:
                 raise InputError(f"chain {chain} is stitched through {stitched_tile} and traced through no tile")
