@@ -207,6 +207,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,199
+   * - ``release_1_1``
+     - ``69901fb``
+     - tile
+     - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
+     - +30.5
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,869 (66.5 of it spares)
+   * - ``release_1_1``
+     - ``69901fb``
+     - top
+     - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS
+     - +65.4 (flat +22.8)
+     - 0
+     - +15.4 (flat +15.0)
+     - 0
+     - 0
+     - 4,190 (top's own cells, 60.4 of it spares)
 
 Records
 -------
@@ -226,6 +246,7 @@ Records
 * ``scan_balance.rst``: the top's ``clk`` flip-flops shared out among the tile chains, so every ``clk`` chain is of one length within one flip-flop, and the clock tree's sensitivity to the stitch.
 * ``handoff_constraints.rst``: hand-off constraints that stand alone, and their check in plain OpenSTA against the project's constraints.
 * ``spare_cells.rst``: the spare groups of release 1.1, the trials at the top that moved the scan shares behind the tile chains, and the spare check seen to stop a stage.
+* ``release_1_1.rst``: release 1.1 from a clean checkout, the new base with spares and balanced chains, each target beside release 1.0's.
 * ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

@@ -18,3 +18,8 @@ Each release builds from its own commit with ``make``, as its record describes.
      - ``release_1_0.rst``
      - SIGNOFF PASS at both levels
      - first base, no spare cells
+   * - 1.1
+     - ``69901fb``
+     - ``release_1_1.rst``
+     - SIGNOFF PASS at both levels
+     - new base: spare cell groups at both levels, balanced scan chains
