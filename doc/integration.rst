@@ -4,6 +4,7 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
+These notes describe release 1.1, commit ``69901fb`` (``runs/release_1_1.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
 
 Views
 -----
