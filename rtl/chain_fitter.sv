@@ -20,7 +20,8 @@ module chain_fitter
   output logic [CHAINS*CHI2_W-1:0]   result_chi2,
   output logic [CHAINS-1:0]          result_pass,
   output logic [CHAINS*MOMENTUM_W-1:0] result_momentum,
-  output logic [CHAINS-1:0]          result_charge
+  output logic [CHAINS-1:0]          result_charge,
+  output logic                       saturation_event
 );
 
   // schedule
@@ -119,6 +120,7 @@ module chain_fitter
   // merge of split chains
   logic [CHAINS-1:0][CHI2_W-1:0]     chain_chi2;
   logic [CHAINS-1:0]                 chain_pass;
+  logic [CHAINS-1:0]                 chain_saturated;
   logic [CHAINS-1:0][MOMENTUM_W-1:0] chain_momentum;
   logic [CHAINS-1:0]                 chain_charge;
 
@@ -135,9 +137,13 @@ module chain_fitter
     .lane_charge(charge),
     .chain_chi2(chain_chi2),
     .chain_pass(chain_pass),
+    .chain_saturated(chain_saturated),
     .chain_momentum(chain_momentum),
     .chain_charge(chain_charge)
   );
+
+  // a valid chain whose total overflowed, as its result is written
+  assign saturation_event = |(result_write & chain_saturated);
 
   // result array, each entry behind its own clock gates
   for (genvar chain = 0; chain < CHAINS; chain++) begin : g_result

@@ -13,6 +13,7 @@ module chain_merge
   input  logic [NUM_ENGINES-1:0]                 lane_charge,
   output logic [CHAINS-1:0][CHI2_W-1:0]          chain_chi2,
   output logic [CHAINS-1:0]                      chain_pass,
+  output logic [CHAINS-1:0]                      chain_saturated,
   output logic [CHAINS-1:0][MOMENTUM_W-1:0]      chain_momentum,
   output logic [CHAINS-1:0]                      chain_charge
 );
@@ -33,6 +34,7 @@ module chain_merge
 
   logic [NUM_ENGINES-1:0][CHI2_W-1:0] merged_chi2;
   logic [NUM_ENGINES-1:0]             merged_pass;
+  logic [NUM_ENGINES-1:0]             merged_saturated;
 
   // engine e + 1 holds the early part of the chain that engine e completes last
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_boundary
@@ -67,9 +69,11 @@ module chain_merge
 
       assign merged_chi2[engine] = overflow ? '1 : total[CHI2_W-1:0];
       assign merged_pass[engine] = engine_valid[engine] & ~overflow & compare[CHI2_W+1];
+      assign merged_saturated[engine] = engine_valid[engine] & overflow;
     end else begin : g_whole
       assign merged_chi2[engine] = '0;
       assign merged_pass[engine] = 1'b0;
+      assign merged_saturated[engine] = 1'b0;
     end
   end
 
@@ -80,9 +84,11 @@ module chain_merge
     if (is_split(chain)) begin : g_split
       assign chain_chi2[chain] = merged_chi2[HOME];
       assign chain_pass[chain] = merged_pass[HOME];
+      assign chain_saturated[chain] = merged_saturated[HOME];
     end else begin : g_whole
       assign chain_chi2[chain] = engine_sum[HOME];
       assign chain_pass[chain] = engine_valid[HOME] & ~engine_overflow[HOME] & engine_within_cut[HOME];
+      assign chain_saturated[chain] = engine_valid[HOME] & engine_overflow[HOME];
     end
 
     assign chain_momentum[chain] = lane_momentum[HOME];

@@ -108,6 +108,7 @@ module polecat_tile
   logic [CHAINS-1:0]            result_pass;
   logic [CHAINS*MOMENTUM_W-1:0] result_momentum;
   logic [CHAINS-1:0]            result_charge;
+  logic                         saturation_event;
 
   chain_fitter u_fitter (
     .clk             (clk),
@@ -129,7 +130,8 @@ module polecat_tile
     .result_chi2     (result_chi2),
     .result_pass     (result_pass),
     .result_momentum (result_momentum),
-    .result_charge   (result_charge)
+    .result_charge   (result_charge),
+    .saturation_event (saturation_event)
   );
 
   // record order and ranking context
@@ -230,6 +232,7 @@ module polecat_tile
     .dropped_event       (dropped_event),
     .no_last_event       (no_last_event),
     .extra_segment_event (extra_segment_event),
+    .saturation_event    (saturation_event),
     .cut                 (cut),
     .fraction            (fraction),
     .slope_scale         (slope_scale),

@@ -18,6 +18,7 @@ module tile_regs
   input  logic                       dropped_event,
   input  logic                       no_last_event,
   input  logic                       extra_segment_event,
+  input  logic                       saturation_event,
 
   output logic [CHI2_W-1:0]          cut,
   output logic [15:0]                fraction,
@@ -38,6 +39,7 @@ module tile_regs
   logic       apply;
   logic       refuse;
   logic       clear_error;
+  logic       clear_saturated;
 
   assign write_request = cfg_req & cfg_write;
   assign table_address = (cfg_addr[11:6] == TILE_TABLE_BASE[11:6]) & (cfg_addr[5:0] < 6'(TABLE_ENTRIES));
@@ -46,6 +48,7 @@ module tile_regs
   assign apply = write_request & constant_address & !cfg_run & !busy;
   assign refuse = write_request & constant_address & (cfg_run | busy);
   assign clear_error = write_request & (cfg_addr == TILE_STATUS) & cfg_wdata[0];
+  assign clear_saturated = write_request & (cfg_addr == TILE_STATUS) & cfg_wdata[2];
 
   // constants
   logic [15:0] curvature_value [3];
@@ -144,6 +147,17 @@ module tile_regs
     end
   end
 
+  // a set on the cycle of a clear wins, so no saturation is lost
+  logic saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= saturation_event | (saturated & !clear_saturated);
+    end
+  end
+
   // counters
   logic [COUNTERS-1:0] counter_event;
   logic [15:0]         counter [COUNTERS];
@@ -183,7 +197,7 @@ module tile_regs
       TILE_CURVATURE_0: read_value = 32'(curvature_value[0]);
       TILE_CURVATURE_1: read_value = 32'(curvature_value[1]);
       TILE_CURVATURE_2: read_value = 32'(curvature_value[2]);
-      TILE_STATUS: read_value = {30'd0, busy, error};
+      TILE_STATUS: read_value = {29'd0, saturated, busy, error};
       TILE_EVENTS: read_value = 32'(counter[0]);
       TILE_DROPPED_CROSSINGS: read_value = 32'(counter[1]);
       TILE_NO_LAST: read_value = 32'(counter[2]);
