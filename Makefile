@@ -48,8 +48,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
   clock-tree-tile post-cts-tile global-route-tile route-tile eco-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
 
-# both levels to GDS with every hand-off view
-all: gds-tile views-tile reports-tile check-tile gds-top views-top check-top
+# Both levels to GDS with every hand-off view. The layout is release 1.1's,
+# rebuilt by its own commit, with the tile's status bit patched in metal.
+all: base synth-tile gds-tile views-tile reports-tile check-base synth-top gds-top views-top
 
 # tile
 TILE := $(BUILD)/polecat_tile
@@ -195,10 +196,15 @@ $(TILE)/eco.odb: $(TILE)/stamps/eco
 	$(call layout,polecat_tile,flow/eco.tcl,$(TILE)/logs/eco.log)
 	@grep -h "^eco" $(TILE)/logs/eco.log
 
-$(TILE)/stamps/finish: $(TILE)/eco.odb flow/finish.tcl $(TILE_LAYOUT) FORCE
+# The routed tile of this release is the base's (flow/base.mk), filled by
+# flow/finish.tcl there, with the status bit made from its spare cells.
+PATCH_SCRIPT := flow/patch_status.tcl
+$(TILE)/stamps/patch: $(TILE)/base.odb $(PATCH_SCRIPT) scripts/eco_steps.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)
-$(TILE)/final.odb: $(TILE)/stamps/finish
-	$(call layout,polecat_tile,flow/finish.tcl,$(TILE)/logs/finish.log)
+$(TILE)/final.odb: export BASE_DB := $(TILE)/base.odb
+$(TILE)/final.odb: $(TILE)/stamps/patch
+	$(call layout,polecat_tile,$(PATCH_SCRIPT),$(TILE)/logs/patch.log)
+	@grep -h "^patch" $(TILE)/logs/patch.log
 
 # GDS from the final DEF, each cell an instance of the kit's layout
 $(TILE)/stamps/gds: $(TILE)/final.odb flow/stream_gds.py FORCE
@@ -256,7 +262,7 @@ $(TILE)/reports/cells.txt: $(TILE)/stamps/cells
 
 # pictures of the placed and the routed tile, drawn by openroad from the DEF
 images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png $(TILE)/reports/spares.png
-$(TILE)/reports/placed.png: export IMAGE_DEF := $(TILE)/placed.def
+$(TILE)/reports/placed.png: export IMAGE_DEF := $(BASE_TILE)/placed.def
 $(TILE)/reports/placed.png: export IMAGE_WIRES := false
 $(TILE)/reports/routed.png: export IMAGE_DEF := $(TILE)/final.def
 $(TILE)/reports/routed.png: export IMAGE_WIRES := true
@@ -265,7 +271,7 @@ $(TILE)/reports/spares.png: export IMAGE_WIRES := false
 $(TILE)/reports/spares.png: export IMAGE_HIGHLIGHT := spare_*
 $(TILE)/reports/spares.png: IMAGE_GUI := -gui
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
-$(TILE)/reports/placed.png: $(TILE)/placed.odb scripts/layout_image.tcl
+$(TILE)/reports/placed.png: $(BASE)/checked scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/spares.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/%.png:
@@ -297,6 +303,7 @@ $(TOP)/synth/polecat_mtp.v: $(TOP)/stamps/synth
 clean:
 	rm -rf $(TILE) $(TOP)
 
+include flow/base.mk
 include flow/top.mk
 include checks.mk
 include flow/handoff.mk

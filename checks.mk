@@ -74,8 +74,9 @@ reset-check:
 # alone, so copies renamed to the LVT and SLVT suffixes stand in for those
 # flavours, which have the same functions. The primitives stay in the RVT files.
 SCAN_CHECK_NETLIST ?= $(TILE)/netlist/placed.v
+SCAN_CHECK_CHAINS ?= $(TILE)/netlist/scan_chains.txt
 KIT_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-scan-check-tile: $(SCAN_CHECK_NETLIST) $(TILE)/netlist/scan_chains.txt
+scan-check-tile: $(SCAN_CHECK_NETLIST) $(SCAN_CHECK_CHAINS)
 	@test -n "$(KIT_MODELS)" || { echo "scan-check-tile: no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
 	rm -rf $(CHECKS)/cell_models
 	@mkdir -p $(CHECKS)/cell_models
@@ -87,8 +88,8 @@ scan-check-tile: $(SCAN_CHECK_NETLIST) $(TILE)/netlist/scan_chains.txt
 	done
 	awk '$$1 == "chain" && $$3 == "length" && $$5 == "inversions" && NF == 6 { \
 	  printf "+chain%d_length=%d\n+chain%d_inversions=%d\n", $$2, $$4, $$2, $$6; next } { exit 1 }' \
-	  $(TILE)/netlist/scan_chains.txt > $(CHECKS)/scan_chains.args \
-	  || { echo "scan-check-tile: unread line in $(TILE)/netlist/scan_chains.txt"; exit 1; }
+	  $(SCAN_CHECK_CHAINS) > $(CHECKS)/scan_chains.args \
+	  || { echo "scan-check-tile: unread line in $(SCAN_CHECK_CHAINS)"; exit 1; }
 	$(call simulate_cells,scan_shift_tb,rtl/polecat_pkg.sv $(KIT_MODELS) $(CHECKS)/cell_models/*.v \
 	  $(SCAN_CHECK_NETLIST) tb/scan_shift_tb.sv,$(CHECKS)/scan_check_tile.log,$(CHECKS)/scan_chains.args)
 	@grep -h "^scan check:\|^SCAN CHECK" $(CHECKS)/scan_check_tile.log
@@ -113,8 +114,8 @@ ir-sum:
 # Every level to GDS with its views, the sign-off command on each with its
 # figures recorded, then the project's own checks. Each step runs whatever
 # the others gave, and its time is printed.
-SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top reports-tile cells-top flat-timing-top \
-  ir-sum reset-check scan-check-tile scan-check-top
+SIGNOFF_STEPS := all signoff-tile signoff-top check-base reports-tile cells-top flat-timing-top \
+  ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -130,7 +131,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "sign-off steps failed:$$failed"; exit 1; fi; \
 	echo "sign-off steps passed: $(SIGNOFF_STEPS)"
 
-.PHONY: netlist-top scan-check-top
+.PHONY: netlist-top scan-check-top scan-check-final-tile
+
+# shift through the chains of the routed tile, the patch included
+scan-check-final-tile: $(TILE)/netlist/final.v $(TILE)/netlist/final_scan_chains.txt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-check-tile \
+	  SCAN_CHECK_NETLIST=$(TILE)/netlist/final.v SCAN_CHECK_CHAINS=$(TILE)/netlist/final_scan_chains.txt
 
 # netlists of the routed tile and the routed top, the tiles kept as instances
 netlist-top: $(TOP)/netlist/final.v $(TILE)/netlist/final.v

@@ -84,13 +84,10 @@ $(TOP)/reports/cells.txt: export BLOCK_CELL_REPORT := $(TILE)/reports/cells.txt
 $(TOP)/reports/cells.txt: $(TOP)/stamps/cells
 	$(call layout,polecat_mtp,scripts/cell_report.tcl,$(TOP)/logs/cell_report.log)
 
-# bump feed points
-$(TOP)/stamps/bump_sources: $(TOP)/power_grid.odb scripts/bump_sources.tcl $(TOP_LAYOUT) FORCE
-	$(stamp)
-$(TOP)/bump_sources.toml: $(TOP)/stamps/bump_sources
-	$(call layout,polecat_mtp,scripts/bump_sources.tcl,$(TOP)/logs/bump_sources.log)
-	@tail -1 $(TOP)/logs/bump_sources.log
-	cp $@ signoff/polecat_mtp.sources.toml
+# Bump feed points of the base's power grid, copied with the top's layout
+# and checked against signoff/polecat_mtp.sources.toml
+$(TOP)/bump_sources.toml: $(TOP)/final.odb
+	@test -s $@
 
 $(TOP)/stamps/check: $(TOP)/placed.odb scripts/check_top_floorplan.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
@@ -140,10 +137,8 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 	$(call layout,polecat_mtp,flow/top_eco.tcl,$(TOP)/logs/eco.log)
 	@grep -h "^eco" $(TOP)/logs/eco.log
 
-$(TOP)/stamps/finish: $(TOP)/eco.odb flow/top_finish.tcl $(TOP_LAYOUT) FORCE
-	$(stamp)
-$(TOP)/final.odb: $(TOP)/stamps/finish
-	$(call layout,polecat_mtp,flow/top_finish.tcl,$(TOP)/logs/finish.log)
+# The routed top of this release is the base's (flow/base.mk). The fill
+# stage, flow/top_finish.tcl, wrote it there.
 
 # GDS from the final DEF, each cell an instance of the kit's layout and each
 # tile an instance of the tile's own GDS
@@ -209,13 +204,13 @@ $(TOP)/reports/flat_%.txt: $(TOP)/stamps/flat_%
 
 # pictures of the placed and the routed top, drawn by openroad from the DEF
 images-top: $(TOP)/reports/placed.png $(TOP)/reports/routed.png
-$(TOP)/reports/placed.png: export IMAGE_DEF := $(TOP)/placed.def
+$(TOP)/reports/placed.png: export IMAGE_DEF := $(BASE_TOP)/placed.def
 $(TOP)/reports/placed.png: export IMAGE_WIRES := false
 $(TOP)/reports/routed.png: export IMAGE_DEF := $(TOP)/final.def
 $(TOP)/reports/routed.png: export IMAGE_WIRES := true
 $(TOP)/reports/%.png: export IMAGE_PNG = $@
 $(TOP)/reports/%.png: export CELL_LEFS := $(CELL_LEFS) $(TOP_TILE_LEF)
-$(TOP)/reports/placed.png: $(TOP)/placed.odb scripts/layout_image.tcl
+$(TOP)/reports/placed.png: $(BASE)/checked scripts/layout_image.tcl
 $(TOP)/reports/routed.png: $(TOP)/final.odb scripts/layout_image.tcl
 $(TOP)/reports/%.png:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \

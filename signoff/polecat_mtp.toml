@@ -7,6 +7,13 @@ synth = "build/polecat_mtp/synth/polecat_mtp.v"
 def = "build/polecat_mtp/final.def"
 gds = "build/polecat_mtp/final.gds"
 
+# The top's own layout is release 1.1's, and only the tiles' metal changed.
+[frozen]
+start = "build/polecat_mtp/base.def"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.2 changes the tiles in metal alone and leaves the top's layout as it was"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/polecat_mtp.func.sdc", "constraints/polecat_mtp.drivers.sdc"]

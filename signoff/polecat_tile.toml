@@ -6,6 +6,12 @@ synth = "build/polecat_tile/synth/polecat_tile.v"
 def = "build/polecat_tile/final.def"
 gds = "build/polecat_tile/final.gds"
 
+# release 1.1's routed tile, to which only the status bit's wires are added
+[frozen]
+start = "build/polecat_tile/base.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the status bit of release 1.2 is made in metal alone from the spare cells of release 1.1's layout"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/polecat_tile.func.sdc", "constraints/polecat_tile.drivers.sdc"]

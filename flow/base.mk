@@ -1,0 +1,75 @@
+# Included by the Makefile, whose BUILD, TILE, TOP and stamp it uses.
+
+# Release 1.2 is a metal-only change on the layout of release 1.1. That
+# layout is rebuilt here by its own commit's flow, and its streams must come
+# out exactly as they were released, or no metal-only change can be made on it.
+BASE_COMMIT := 69901fb122bef44c657cfa3416e9ac48631d52d6
+BASE_THREADS := 4
+BASE := $(BUILD)/base
+BASE_TILE := $(BASE)/build/polecat_tile
+BASE_TOP := $(BASE)/build/polecat_mtp
+
+.PHONY: base check-base
+
+base: $(BASE)/checked
+
+# The base's make starts from a clean environment, so no variable of this
+# make can reach it.
+$(BUILD)/stamps/base: flow/base.mk flow/base.sha256 flow/base.gds_digest scripts/gds_digest.py FORCE
+	$(stamp)
+$(BASE)/checked: $(BUILD)/stamps/base
+	rm -rf $(BASE)
+	@mkdir -p $(BASE)
+	git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE)
+	start=$$(date +%s); \
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 \
+	  make -C $(BASE) THREADS=$(BASE_THREADS) all bump-sources-top > $(BASE)/make.log 2>&1 \
+	  || { tail -30 $(BASE)/make.log; exit 1; }; \
+	echo "$(BASE)/make.log $$(( $$(date +%s) - start )) s" >> $(BUILD)/stage_times.txt
+	cd $(BASE)/build && sha256sum --strict -c $(CURDIR)/flow/base.sha256
+	cd $(BASE)/build && python3 $(CURDIR)/scripts/gds_digest.py polecat_tile/final.gds polecat_mtp/final.gds \
+	  | diff $(CURDIR)/flow/base.gds_digest - \
+	  || { echo "base: the rebuilt streams differ from release 1.1's"; exit 1; }
+	@echo "base: release 1.1 rebuilt from $(BASE_COMMIT), streams as released"
+	touch $@
+
+$(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt \
+  $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TILE)/final.gds \
+  $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/final.gds $(BASE_TOP)/bump_sources.toml \
+  $(BASE_TOP)/reports/scan_chains.txt $(BASE_TOP)/reports/check_floorplan.txt: $(BASE)/checked
+	@test -s $@
+
+# The patch leaves every cell where it stands, so the floorplan checks of the
+# base, made by its own flow on its placed databases, hold for the release.
+check-base: $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TOP)/reports/check_floorplan.txt
+	@tail -1 $(BASE_TILE)/reports/check_floorplan.txt
+	@grep -qx "check_floorplan: all checks passed" $(BASE_TILE)/reports/check_floorplan.txt \
+	  || { echo "check-base: the tile's floorplan check did not pass"; exit 1; }
+	@grep -h "checks, .* failed" $(BASE_TOP)/reports/check_floorplan.txt | tail -1
+	@grep -q "^[0-9]* checks, 0 failed" $(BASE_TOP)/reports/check_floorplan.txt \
+	  || { echo "check-base: the top's floorplan check did not pass"; exit 1; }
+
+# the base's routed tile and its stitching report, for the patch
+$(TILE)/stamps/base: $(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt FORCE
+	$(stamp)
+$(TILE)/base.odb: $(TILE)/stamps/base
+	@mkdir -p $(TILE)/reports
+	cp $(BASE_TILE)/final.odb $@
+	cp $(BASE_TILE)/final.def $(TILE)/base.def
+	cp $(BASE_TILE)/final.gds $(TILE)/base.gds
+	cp $(BASE_TILE)/reports/scan_chains.txt $(TILE)/reports/scan_chains.txt
+
+# the top's own layout is the base's, unchanged
+$(TOP)/stamps/base: $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/bump_sources.toml \
+  $(BASE_TOP)/reports/scan_chains.txt FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/stamps/base
+	@mkdir -p $(TOP)/reports
+	cp $(BASE_TOP)/final.odb $@
+	cp $(BASE_TOP)/final.def $(TOP)/final.def
+	cp $(BASE_TOP)/final.def $(TOP)/base.def
+	cp $(BASE_TOP)/final.gds $(TOP)/base.gds
+	cp $(BASE_TOP)/reports/scan_chains.txt $(TOP)/reports/scan_chains.txt
+	cp $(BASE_TOP)/bump_sources.toml $(TOP)/bump_sources.toml
+	cmp $(TOP)/bump_sources.toml signoff/polecat_mtp.sources.toml \
+	  || { echo "base: the base's bump feed points differ from signoff/polecat_mtp.sources.toml"; exit 1; }
