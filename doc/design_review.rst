@@ -180,3 +180,8 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - minor
      - The check also compares setup and hold at TT in functional mode, and setup at SS and hold at FF with the shift constraints, under the same 10 ps allowance. Shift mode is compared against the functional-mode models, since the models are written from the functional constraints.
      - ``make handoff`` (``model-check``); ``runs/liberty_check.rst``
+   * - N17
+     - Block clock skew rose from 18.4 to 36.1 ps at SS (flat) in release 1.1 and was not traced.
+     - minor
+     - The earliest registers (279.0 ps) are 70 of the top's flip-flops in the central channel on the light ``clkbuf_1_0_0_clk`` half of the top's H-tree, and the latest (315.1 ps) are clock-gated flip-flops of ``u_tile_2``, whose pins are matched to the column's mean. The skew stays within the 100 ps limit.
+     - ``runs/block_skew.rst``

@@ -1,0 +1,53 @@
+Block clock skew in release 1.1
+===============================
+
+Flat timing of the release 1.1 layout (commit ``69901fb``) gives a ``clk`` skew over the block of 36.1 ps at SS in functional mode, where release 1.0 gave 18.4 ps.
+The layout was not changed. Both netlists and the SS parasitics of the release build were read by ``scripts/flat_timing.tcl`` with the settings of ``make flat-timing-top``, and every sink's clock path was then traced back to the ``clk`` port.
+
+.. code-block:: text
+
+   FLAT_MODE=func FLAT_CORNER=slow TILE_NETLIST=.../polecat_tile/views/polecat_tile.v
+   TILE_SPEF=.../polecat_tile/views/polecat_tile_ss.spef TOP_NETLIST=.../polecat_mtp/views/polecat_mtp.v
+   TOP_SPEF=.../polecat_mtp/views/polecat_mtp.spef THREADS=3
+   (the flat timing script, followed by a trace of each sink's drivers to the port)
+
+   clk_registers 60451
+   clk_insertion_ps 315.1 u_tile_2/u_store.g_bank[0].crossing_q[1]$_SDFFE_PP0P_/CLK
+   clk_earliest_ps 279.0 u_cand_merge.word_data[124]$_DFF_P_/CLK
+   clk_skew_ps 36.1
+
+Arrivals by branch
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch from the ``clk`` port
+     - Registers
+     - Arrival at SS (ps)
+   * - ``clkbuf_0_clk``, ``clkbuf_1_0_0_clk``, central channel (x 128 to 133 um)
+     - 70 of the top
+     - 279.0 to 285.8, mean 283.0
+   * - ``clkbuf_0_clk``, ``clkbuf_1_1_0_clk``, the column (x 262 to 340 um)
+     - 4,645 of the top
+     - 286.3 to 300.8, mean 294.8
+   * - ``clock_delay_0``, ``clock_delay_1``, ``tile_clock_root``, ``tile_clock_lower`` or ``tile_clock_upper``, ``tile_clock_row_0`` to ``_3``
+     - 55,736 in ``u_tile_0`` to ``u_tile_7``
+     - 300.8 to 315.1 (tile pins 167.1 to 168.1)
+
+The earliest registers are eight ``u_cand_merge.word_data`` flip-flops (bits 123 to 126 and 155 to 158) behind ``clkbuf_leaf_110_clk``, reached through ``clkbuf_1_0_0_clk``, ``clkbuf_2_0_0_clk``, ``clkbuf_3_0_0_clk``, ``clkbuf_4_1_0_clk``, ``clkbuf_5_1_0_clk`` and ``clkbuf_6_2_0_clk``.
+The latest are the ``u_store.g_bank[0]`` flip-flops of ``u_tile_2`` behind the clock gate ``u_store.g_bank[0].u_header_gate.u_icg``, fed by the tile's ``clkbuf_leaf_8_clk`` and ``clkbuf_leaf_1_clk`` from ``tile_clock_row_2`` (``tile_clock_upper``), 13.1 ps after the tile's earliest register.
+
+Cause
+-----
+
+The top's H-tree splits at its first level between the 70 flip-flops standing in the central channel and the 4,645 in the column.
+The channel half carries the same number of levels with a fraction of the load, so its flip-flops arrive 11.8 ps earlier on average than the column's and 279.0 ps at the earliest.
+The delay buffers of the clock tree step match the tile pins to the mean of the column's registers, which the channel flip-flops hardly move, so the tiles stand behind the column and the whole column range (21.8 ps alone) adds to the tiles' own 14.3 ps.
+The tree of the top follows the stitch order by chance (``runs/scan_balance.rst``), and the release 1.1 stitch and spare cells gave this split. In release 1.0 the spread of the block was set by the tiles' own skew.
+The skew is within the block limit of 100 ps, and no fix was made.
+
+Not checked
+-----------
+
+Only SS in functional mode was traced. The release 1.0 tree was not rebuilt, so the claim that release 1.0 had no light channel branch rests on its skew of 18.4 ps alone.
