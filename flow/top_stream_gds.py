@@ -116,5 +116,9 @@ if len(names) != len(set(names)):
 if stream.cell(block_name) is None:
     raise RuntimeError(f"stream: {block_name} is missing from the stream")
 
-stream.write(out_file)
+# no time stamps, as in the tile's stream
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+stream.write(out_file, save)
 print(f"stream: {out_file}, {len(names)} cells, {placed} instances of {block_name}")
