@@ -7,8 +7,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode, every scan flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# shift mode, every scan flip-flop takes its scan input. The enable is held
+# at the flip-flops, not at scan_en, because the clock gates' Liberty passes
+# only the falling edge to GCLK while their SE is held at 1.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 # test mode, each reset synchroniser passes its reset pin straight through
 set_case_analysis 1 [get_ports scan_mode]
 
