@@ -180,3 +180,8 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - minor
      - The check also compares setup and hold at TT in functional mode, and setup at SS and hold at FF with the shift constraints, under the same 10 ps allowance. Shift mode is compared against the functional-mode models, since the models are written from the functional constraints.
      - ``make handoff`` (``model-check``); ``runs/liberty_check.rst``
+   * - N16
+     - In shift mode ``scan_en`` was held at 1 at the port, which also holds each clock gate's SE. The kit's ICG Liberty then leaves only a falling GCLK arc in OpenSTA, so plain OpenSTA and the flat timing clocked the 3,304 gated registers of a tile on the falling edge alone.
+     - minor
+     - The shift constraints of both levels hold the SE pin of every scan flip-flop (SDFH) at 1 and leave ``scan_en`` and the clock gates free. The sign-off command rewrites that Liberty arc and timed every register in shift mode before and after the change.
+     - ``runs/shift_timing.rst``

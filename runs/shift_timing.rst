@@ -1,0 +1,121 @@
+Shift-mode timing behind the clock gates
+========================================
+
+The shift constraints of both levels held ``scan_en`` at 1 at the port.
+That value also reaches the SE pin of every clock gate, and the kit's ICG cells (``asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib``, cell ``ICGx8DC_ASAP7_75t_L`` for example) give the arc from CLK to GCLK three times:
+
+.. code-block:: text
+
+   timing_type : combinational_fall;  when : "(ENA) + (!ENA * SE)";
+   timing_type : combinational_fall;  when : "(!ENA * !SE)";
+   (no timing_type, no when)           cell_rise and cell_fall
+
+OpenSTA takes the unconditioned arc as the default of the conditioned ones and disables it when the condition of another arc is held true by case analysis.
+With SE at 1 the first condition is true, so only the falling arc is left and the gated registers (3,304 of a tile's 6,871) are clocked on the falling edge alone.
+The same happens with ENA held at 1.
+
+The sign-off command does not see this.
+It reads a copy of each SEQ Liberty file in which the ``when`` of the first arc is removed (10 lines in each file, one for each ICG cell, in ``liberty/`` of its output folder), so the default arc stays enabled.
+Its own timing therefore clocked every register on the rising edge in shift mode already, and only plain OpenSTA and OpenROAD with the kit's Liberty (the hand-off check and the project's flat timing) lost them.
+
+Fix
+---
+
+The shift constraints now hold the SE pin of every scan flip-flop (``SDFH*``) at 1 and leave ``scan_en`` free, so the clock gates' SE and ENA carry no constant and their default arc passes both edges in any timer.
+The pins are found by cell, so the top's file also holds the tiles' flip-flops when both levels are linked together in the flat timing.
+``scan_en`` now has its own paths to the gates' SE pins in shift mode, under the shift port budgets.
+
+Sign-off timing
+---------------
+
+The base layout of release 1.1 was timed with links to its files in the build folder:
+
+.. code-block:: text
+
+   signoff run signoff/polecat_tile.toml --only slack -v --out build/so_tile_before
+   signoff run signoff/polecat_mtp.toml --only slack -v --out build/so_top_before
+   signoff run signoff/polecat_tile.toml --only slack,sdc,exceptions,constrained -v --out build/so_tile_after
+
+Endpoints are the ``slack`` rows of ``timing/MODE/CORNER/sta.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Mode
+     - Setup endpoints (SS)
+     - Hold endpoints (FF)
+     - Output endpoints
+     - Setup slack SS (ns)
+     - Hold slack FF (ns)
+   * - tile
+     - before
+     - func
+     - 13,951
+     - 13,951
+     - 83
+     - 0.0305
+     - 0.0140
+   * - tile
+     - before
+     - shift
+     - 13,951
+     - 13,951
+     - 83
+     - 3.7626
+     - 0.0140
+   * - tile
+     - after
+     - func
+     - 13,951
+     - 13,951
+     - 83
+     - 0.0305
+     - 0.0140
+   * - tile
+     - after
+     - shift
+     - 14,084
+     - 14,084
+     - 83
+     - 2.8975
+     - 0.0140
+   * - top
+     - before
+     - func
+     - 10,476
+     - 10,390
+     - 145
+     - 0.0654
+     - 0.0154
+   * - top
+     - before
+     - shift
+     - 10,795
+     - 10,389
+     - 145
+     - 5.5194
+     - 0.0154
+
+In the tile the functional constraints are unchanged, and so are their figures.
+After the change the tile's shift mode times the functional mode's 13,951 endpoints and the SE pins of its 133 clock gates, which ``scan_en`` now reaches.
+The tile's ``sdc``, ``exceptions`` and ``constrained`` checks pass on the new file (20, 3 and 19 items).
+The worst shift setup path is that enable, with ample margin:
+
+.. code-block:: text
+
+   pass setup/shift/SS: 2.8975 ns (at least 0), scan_en to u_regs.g_curvature[2].u_curvature.u_gate.u_icg/SE
+   pass hold/shift/FF: 0.014005 ns (at least 0), seg_crossing[2] to seg_crossing_q[2]$_DFF_P_/D
+
+At the top, before the change, shift mode timed 319 setup endpoints more than functional mode and one hold endpoint fewer.
+The extra ones are D pins of registers with a synchronous reset in ``u_reg_port`` and ``u_top_regs`` and ``u_cand_merge.word_place``, and the missing hold endpoint is ``tile_rst_n$_DFF_P_/D``.
+Both follow from ``scan_mode`` at 1, which passes the reset pins round the synchronisers to these registers under the bounded reset paths of the shift constraints.
+This reading was not traced path by path.
+
+Not checked
+-----------
+
+* The top's shift timing after the change was not finished before this record was written.
+* The flat timing of both levels (``make flat-timing-top``), the hand-off constraint check and the timing-model check were not rerun with the new files. The hand-off reference pins of shift mode may move, since gated registers now have a rising arrival in OpenROAD.
+* No shift path missed in any run here.
