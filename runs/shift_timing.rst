@@ -97,6 +97,22 @@ Endpoints are the ``slack`` rows of ``timing/MODE/CORNER/sta.tsv``.
      - 145
      - 5.5194
      - 0.0154
+   * - top
+     - after
+     - func
+     - 10,476
+     - 10,390
+     - 145
+     - 0.0654
+     - 0.0154
+   * - top
+     - after
+     - shift
+     - 10,830
+     - 10,424
+     - 145
+     - 5.2073
+     - 0.0154
 
 In the tile the functional constraints are unchanged, and so are their figures.
 After the change the tile's shift mode times the functional mode's 13,951 endpoints and the SE pins of its 133 clock gates, which ``scan_en`` now reaches.
@@ -112,10 +128,10 @@ At the top, before the change, shift mode timed 319 setup endpoints more than fu
 The extra ones are D pins of registers with a synchronous reset in ``u_reg_port`` and ``u_top_regs`` and ``u_cand_merge.word_place``, and the missing hold endpoint is ``tile_rst_n$_DFF_P_/D``.
 Both follow from ``scan_mode`` at 1, which passes the reset pins round the synchronisers to these registers under the bounded reset paths of the shift constraints.
 This reading was not traced path by path.
+After the change the top's shift mode adds the SE pins of its 35 clock gates to both counts, and its worst shift setup path is ``scan_en`` to ``u_cand_merge.u_buffer_gate.u_icg/SE`` (5.2073 ns). The top's run is ``signoff run signoff/polecat_mtp.toml --only slack -v --out build/so_top_after``.
 
 Not checked
 -----------
 
-* The top's shift timing after the change was not finished before this record was written.
 * The flat timing of both levels (``make flat-timing-top``), the hand-off constraint check and the timing-model check were not rerun with the new files. The hand-off reference pins of shift mode may move, since gated registers now have a rising arrival in OpenROAD.
 * No shift path missed in any run here.
