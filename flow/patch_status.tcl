@@ -374,8 +374,10 @@ for {set index 0} {$index < [llength $products]} {incr index 2} {
   lappend sums [list [spare_pins aoi22 "saturation event" $inputs] 1]
 }
 
-# the flag kept unless cleared, as one more term of the OR
-set clear [tree and [list $status $write $wdata] "status clear"]
+# The flag is kept unless cleared, as one more term of the OR. The clear is
+# decoded in one tree of its own, four levels deep, since the status decode
+# and two more levels behind it missed the cycle.
+set clear [tree and [concat $decode [list $write $wdata]] "status clear"]
 lappend sums [sense [tree and [list $saturated [negate $clear]] "flag hold"] 1 "flag hold"]
 if {[llength $sums] > 8} {
   error "patch: [llength $sums] terms for the flag, the tree takes 8"
