@@ -1253,10 +1253,7 @@ def overflow_sector(rng, config):
 def saturation_case():
     rng = random.Random(20251212)
     case = Case("saturation")
-    case.writes = top_writes(position_window=0, momentum_window=0)
-    case.writes += tile_writes(cut=0xFFFFF, fraction=0x6000, slope_scale=0x2800, momentum_scale=0x2000,
-                               curvature=(0x2400, -0x1C00, 0x1400))
-    case.writes += table_writes(saturation_weight)
+    case.writes = saturation_case_writes()
     configuration = case.configuration()
     config = configuration.tiles[0]
     wanted = saturation_wanted()
@@ -1298,6 +1295,59 @@ def saturation_case():
             case.send(len(case.layouts) * CROSSING_CYCLES - CROSSING_CYCLES, sector, number, data)
     assert not wanted, f"saturation: {len(wanted)} goals never reached, such as {sorted(wanted)[:6]}"
     return case
+
+
+# the status flag: a sector whose chains all overflow, a quiet crossing, and one overflowing chain
+
+FLAG_QUIET_TILES = range(6)
+
+
+def saturated_case():
+    rng = random.Random(20261222)
+    case = Case("saturated", full_counters=True)
+    case.writes = list(saturation_case_writes())
+    config = case.configuration().tiles[0]
+
+    full = overflow_sector(rng, config)
+    quiet = {}
+    for tile in FLAG_QUIET_TILES:
+        while tile not in quiet:
+            items = single_chain(rng, config, 4, 0)
+            if items and not model.saturates(model.fit_event(config, layout_slots(items))[0]):
+                quiet[tile] = items
+    single = [(station, segment) for station, segment in full if segment == first_of(full, station)]
+
+    layouts = {0x380: {tile: full for tile in range(SECTORS)}, 0x381: quiet, 0x382: {0: single}}
+    for index, (number, layout) in enumerate(layouts.items()):
+        case.layouts[number] = layout
+        for sector, data in crossing_data(layout).items():
+            if sector in layout or number == 0x380:
+                case.send(index * 2 * CROSSING_CYCLES, sector, number, data)
+    return case
+
+
+def saturation_case_writes():
+    writes = top_writes(position_window=0, momentum_window=0)
+    writes += tile_writes(cut=0xFFFFF, fraction=0x6000, slope_scale=0x2800, momentum_scale=0x2000,
+                          curvature=(0x2400, -0x1C00, 0x1400))
+    return writes + table_writes(saturation_weight)
+
+
+def first_of(items, station):
+    return next(segment for item_station, segment in items if item_station == station)
+
+
+def check_saturated(case):
+    # each crossing alone, from reset, sets the flag in exactly the tiles the bench expects
+    expected = {0x380: set(range(SECTORS)), 0x381: set(), 0x382: {0}}
+    for number, tiles in expected.items():
+        words = [item for item in case.sorted_words() if item[2] == number]
+        block = model.run_block(case.writes, words)
+        flagged = {tile for tile in range(SECTORS) if block.tiles[tile].saturated}
+        assert flagged == tiles, f"saturated: crossing {number:03x} flags tiles {sorted(flagged)}, expected {sorted(tiles)}"
+        assert number in {entry.number for entry in block.entries}, f"saturated: crossing {number:03x} opens no entry"
+    results = model.fit_event(case.configuration().tiles[0], layout_slots(case.layouts[0x382][0]))
+    assert [result.chain for result in results if model.saturates(result)] == [0]
 
 
 def check_saturation(case, block):
@@ -1496,7 +1546,20 @@ def memoized(function):
     return cached
 
 
+def memoized_flag(function):
+    saved = {}
+
+    def cached(config, slots):
+        key = (repr(config), tuple(tuple(segments) for segments in slots))
+        if key not in saved:
+            saved[key] = function(config, slots)
+        return saved[key]
+
+    return cached
+
+
 model.tile_record = memoized(model.tile_record)
+model.event_saturates = memoized_flag(model.event_saturates)
 
 
 def check_words(case):
@@ -1581,6 +1644,7 @@ TOP_COUNTERS = (
 
 def counter_addresses(case):
     offsets = COUNTER_OFFSETS if case.full_counters else (model.TILE_EVENTS, model.TILE_DROPPED_CROSSINGS)
+    offsets = (model.TILE_STATUS,) + offsets
     addresses = list(TOP_COUNTERS)
     for tile in range(SECTORS):
         addresses += [model.tile_address(tile, offset) for offset in offsets]
@@ -1624,7 +1688,7 @@ def summary(case, block, latencies):
 
 def main():
     makers = (workload_case, rate_case, sparse_case, errors_case, sectors_case, directed_case, traffic_case,
-              stop_case, restart_case, defaults_case, table_case, saturation_case, boundaries_case)
+              stop_case, restart_case, defaults_case, table_case, saturation_case, boundaries_case, saturated_case)
     cases = [make() for make in makers] + rate_tight_cases()
     CASES.mkdir(parents=True, exist_ok=True)
     names = {case.name for case in cases}
@@ -1646,6 +1710,8 @@ def main():
             check_table(case, block, DEFAULT_PROBES)
         if case.name == "saturation":
             check_saturation(case, block)
+        if case.name == "saturated":
+            check_saturated(case)
         if case.timing_exact:
             check_drops(case, block)
         else:

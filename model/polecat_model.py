@@ -67,6 +67,7 @@ TILE_SLOPE_SCALE = 0x002
 TILE_MOMENTUM_SCALE = 0x003
 TILE_CURVATURE = 0x004
 TILE_STATUS = 0x010
+STATUS_SATURATED = 1 << 2
 TILE_EVENTS = 0x011
 TILE_DROPPED_CROSSINGS = 0x012
 TILE_NO_LAST = 0x013
@@ -321,6 +322,14 @@ def fit_chain(config, chain, inner, middle, outer):
     )
 
 
+def saturates(result):
+    return result.valid and sum(result.terms) > CHI2_MAX
+
+
+def event_saturates(config, slots):
+    return any(saturates(result) for result in fit_event(config, slots))
+
+
 def fit_event(config, slots):
     results = []
     for chain in range(CHAINS):
@@ -420,9 +429,11 @@ class TileResult:
     dropped: int = 0
     no_last: int = 0
     extra_segments: int = 0
+    saturated: bool = False
 
     def counters(self):
         return {
+            TILE_STATUS: STATUS_SATURATED if self.saturated else 0,
             TILE_EVENTS: min(COUNTER_MAX, self.events),
             TILE_DROPPED_CROSSINGS: min(COUNTER_MAX, self.dropped),
             TILE_NO_LAST: min(COUNTER_MAX, self.no_last),
@@ -482,6 +493,8 @@ class Tile:
             crossing.released = start + timing.bank_hold
             crossing.record_time = start + timing.tile_latency - timing.start_delay
             crossing.record = tile_record(self.config, crossing.slots, crossing.flags, self.shared)
+            if event_saturates(self.config, crossing.slots):
+                self.result.saturated = True
             self.last_start = start
         if self.last_record is not None and not crossing.dropped:
             crossing.record_time = max(crossing.record_time, self.last_record + timing.record_spacing)

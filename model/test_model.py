@@ -478,3 +478,52 @@ def test_register_writes():
     assert configuration.tiles[2].curvature == [0, 0, 0]
     assert configuration.tiles[7].weight(2, 15) == 0x1234
     assert (configuration.top.position_window, configuration.top.momentum_window) == (5, 3)
+
+
+# saturation flag
+
+def overflowing_stream(number, cycle=0):
+    return [
+        (cycle, number, word(0, angle=-32768)),
+        (cycle + 1, number, word(1, angle=-32768)),
+        (cycle + 2, number, word(2, angle=-32768, last=True)),
+    ]
+
+
+def test_overflowing_chain_sets_the_saturation_flag():
+    config = TileConfig(cut=model.CHI2_MAX, table=[0xFFFF] * model.TABLE_ENTRIES)
+    tile = model.run_tile(config, overflowing_stream(0x040))
+    assert tile.saturated
+    assert tile.counters()[model.TILE_STATUS] == model.STATUS_SATURATED
+
+
+def test_large_sum_within_range_leaves_the_flag_clear():
+    config = TileConfig(cut=model.CHI2_MAX, table=[0x0100] * model.TABLE_ENTRIES)
+    chain = model.fit_event(config, [[Segment(0, -32768, 0)]] * 3)[0]
+    assert 0 < sum(chain.terms) <= model.CHI2_MAX
+    tile = model.run_tile(config, overflowing_stream(0x041))
+    assert not tile.saturated
+    assert tile.counters()[model.TILE_STATUS] == 0
+
+
+def test_flag_holds_over_later_crossings():
+    config = TileConfig(cut=model.CHI2_MAX, table=[0xFFFF] * model.TABLE_ENTRIES)
+    stream = overflowing_stream(0x050) + [(100, 0x051, word(3, last=True)), (200, 0x052, word(0, last=True))]
+    assert model.run_tile(config, stream).saturated
+
+
+def test_invalid_chains_never_set_the_flag():
+    config = TileConfig(cut=model.CHI2_MAX, table=[0xFFFF] * model.TABLE_ENTRIES)
+    stream = [(0, 0x060, word(0, angle=-32768)), (1, 0x060, word(1, angle=-32768, last=True))]
+    assert not model.run_tile(config, stream).saturated
+
+
+def test_flag_is_per_tile_in_the_block():
+    writes = [(model.tile_address(tile, model.TILE_TABLE + entry), 0xFFFF) for tile in (2,) for entry in range(48)]
+    words = []
+    for sector in range(model.NUM_TILES):
+        words += [(cycle, sector, number, data) for cycle, number, data in overflowing_stream(0x070)]
+    words.sort(key=lambda item: (item[0], item[1]))
+    block = model.run_block(writes, words)
+    flagged = [tile for tile in range(model.NUM_TILES) if block.counters[model.tile_address(tile, model.TILE_STATUS)]]
+    assert flagged == [2]
