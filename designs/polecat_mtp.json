@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=stop",
-      "+test=datapath"
+      "+test=datapath",
+      "+test=saturated"
     ],
     "timescale": "1ns/1ps"
   },

@@ -16,6 +16,8 @@ module polecat_mtp_tb;
   localparam int STOP_LEAD = 12;
   localparam int STATUS_POLLS = 8;
   localparam string CASE_DIR = "tests/cases/";
+  localparam logic [31:0] SATURATED = 32'h4;
+  localparam int CLEAR_SWEEP = 96;
 
   typedef struct packed {
     logic [11:0] crossing;
@@ -214,8 +216,8 @@ module polecat_mtp_tb;
       end else begin
         model_registers[tile_key(tile, offset)] = data & tile_mask(offset);
       end
-    end else if (offset == TILE_STATUS && data[0]) begin
-      model_registers[status_key] = model_registers[status_key] & ~32'h1;
+    end else if (offset == TILE_STATUS) begin
+      model_registers[status_key] = model_registers[status_key] & ~(data & 32'h5);
     end
   endfunction
 
@@ -561,8 +563,16 @@ module polecat_mtp_tb;
         || (region >= 4'd1 && region <= 4'd8 && offset >= TILE_EVENTS && offset <= TILE_EXTRA_SEGMENTS);
   endfunction
 
+  function automatic bit is_tile_status(logic [15:0] address);
+    return address[15:12] >= 4'd1 && address[15:12] <= 4'd8 && address[11:0] == TILE_STATUS;
+  endfunction
+
+  // the saturation flag of an earlier case stays set until a clear or the core reset
   function automatic longint expected_count(register_entry_t entry, int repeats);
     longint expected = entry.data;
+    if (is_tile_status(entry.address)) begin
+      expected = expected | model_read(entry.address);
+    end
     if (is_counter(entry.address)) begin
       expected = expected * repeats;
       if (counter_base.exists(int'(entry.address))) begin
@@ -586,6 +596,9 @@ module polecat_mtp_tb;
     foreach (case_counters[i]) begin
       if (is_counter(case_counters[i].address)) begin
         counter_base[int'(case_counters[i].address)] = expected_count(case_counters[i], repeats);
+      end
+      if (is_tile_status(case_counters[i].address)) begin
+        model_registers[int'(case_counters[i].address)] |= case_counters[i].data & SATURATED;
       end
     end
   endfunction
@@ -1556,6 +1569,267 @@ module polecat_mtp_tb;
     run_case("boundaries");
   endtask
 
+  // saturation flag
+  function automatic void add_crossing(logic [11:0] original, logic [11:0] number, longint offset);
+    longint start = -1;
+    record_t entry;
+    foreach (case_segments[key]) begin
+      if (start < 0 && case_segments[key].crossing == original) begin
+        start = key / NUM_TILES;
+      end
+    end
+    foreach (case_segments[key]) begin
+      if (case_segments[key].crossing == original) begin
+        stimulus[(key / NUM_TILES - start + offset) * NUM_TILES + key % NUM_TILES] = '{number, case_segments[key].data};
+      end
+    end
+    foreach (case_records[i]) begin
+      if (case_records[i].crossing == original) begin
+        entry = case_records[i];
+        entry.crossing = number;
+        expected_records.push_back(entry);
+      end
+    end
+  endfunction
+
+  function automatic void mark_saturated(int tile);
+    int key = tile_key(tile, TILE_STATUS);
+    model_registers[key] = model_registers[key] | SATURATED;
+  endfunction
+
+  // bit 2 against the expected value, the rest against the model with busy left out
+  task automatic check_saturated(input int tile, input bit expected, input string step);
+    logic [15:0] address = 16'(tile_key(tile, TILE_STATUS));
+    logic [31:0] value;
+    read_register(address, value);
+    if (value[2] !== expected) begin
+      fail($sformatf("%s: tile %0d TILE_STATUS read %08h, saturated bit expected %0d", step, tile, value, expected));
+    end
+    if ((value & ~32'h2) !== (model_read(address) & ~32'h2)) begin
+      fail($sformatf("%s: tile %0d TILE_STATUS read %08h, expected %08h", step, tile, value, model_read(address)));
+    end
+  endtask
+
+  task automatic check_all_saturated(input bit expected, input string step);
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      check_saturated(tile, expected, step);
+    end
+  endtask
+
+  task automatic play_stimulus();
+    crossing_start.delete();
+    start_with_stimulus();
+    drain();
+    stop_run();
+  endtask
+
+  task automatic quiet_traffic(inout logic [11:0] number, input int crossings);
+    stimulus.delete();
+    for (int index = 0; index < crossings; index++) begin
+      add_crossing(12'h381, number, longint'(index) * 27);
+      number = number + 12'h1;
+    end
+  endtask
+
+  task automatic set_every_tile(inout logic [11:0] number);
+    stimulus.delete();
+    add_crossing(12'h380, number, 0);
+    number = number + 12'h1;
+    play_stimulus();
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      mark_saturated(tile);
+    end
+    check_all_saturated(1'b1, "set again");
+  endtask
+
+  task automatic run_saturated();
+    logic [11:0] number = 12'h400;
+    logic [15:0] idle_status = 16'(tile_key(6, TILE_STATUS));
+    logic [15:0] read_address = 16'(tile_key(3, TILE_FRACTION));
+    logic [31:0] value;
+    bit outcome[CLEAR_SWEEP];
+    int steps = 0;
+    int step = -1;
+    longint normal_edges;
+    longint cut_edges;
+    longint release_edge = 0;
+    longint held_edges = 0;
+
+    reset_block();
+    load_case("saturated");
+    apply_config();
+    check_all_saturated(1'b0, "reset");
+
+    // chains within range leave it clear
+    stimulus.delete();
+    add_crossing(12'h381, number, 0);
+    number = number + 12'h1;
+    play_stimulus();
+    check_all_saturated(1'b0, "quiet crossing");
+
+    // set: one overflowing chain in tile 0, then every chain of every tile
+    stimulus.delete();
+    add_crossing(12'h382, number, 0);
+    number = number + 12'h1;
+    play_stimulus();
+    mark_saturated(0);
+    check_saturated(0, 1'b1, "single overflowing chain");
+    for (int tile = 1; tile < NUM_TILES; tile++) begin
+      check_saturated(tile, 1'b0, "single overflowing chain");
+    end
+    set_every_tile(number);
+
+    // held over quiet traffic, writes of zero, error clears and a refused write
+    quiet_traffic(number, 4);
+    play_stimulus();
+    check_all_saturated(1'b1, "held over quiet traffic");
+    write_register(16'(tile_key(3, TILE_STATUS)), 32'h0);
+    write_register({REGION_BROADCAST, TILE_STATUS}, 32'h0);
+    write_register({REGION_BROADCAST, TILE_STATUS}, 32'hFFFF_FFFB);
+    check_all_saturated(1'b1, "held over writes with bit 2 clear");
+    write_register({REGION_TOP, TOP_CONTROL}, 32'h1);
+    write_register(16'(tile_key(4, TILE_CUT)), 32'h0000_0123);
+    check_saturated(4, 1'b1, "held over a refused write");
+    if (model_read(16'(tile_key(4, TILE_STATUS))) !== 32'h5) begin
+      fail("refused write did not set the error bit in the register model");
+    end
+    write_register(16'(tile_key(4, TILE_STATUS)), 32'h1);
+    check_saturated(4, 1'b1, "held over an error clear");
+    stop_run();
+
+    // cleared by a write of one to bit 2 while running, in a busy tile and an idle one
+    quiet_traffic(number, 30);
+    crossing_start.delete();
+    fork
+      start_with_stimulus();
+      begin
+        wait (run_acknowledged);
+        repeat (30) @(negedge clk);
+        write_register(16'(tile_key(2, TILE_STATUS)), SATURATED);
+        write_register(idle_status, SATURATED);
+        check_saturated(2, 1'b0, "cleared while running");
+        check_saturated(6, 1'b0, "cleared while running");
+        check_saturated(3, 1'b1, "other tile while running");
+        if (!stimulus_active) begin
+          fail("quiet traffic ended before the clear was checked");
+        end
+      end
+    join
+    drain();
+    stop_run();
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      check_saturated(tile, tile != 2 && tile != 6, "after the clear");
+    end
+
+    // broadcast clear
+    write_register({REGION_BROADCAST, TILE_STATUS}, SATURATED);
+    check_all_saturated(1'b0, "broadcast clear");
+
+    // a clear swept across the single chain's set, one clk cycle a step
+    for (int delay = 0; delay < CLEAR_SWEEP; delay++) begin
+      write_register(16'(tile_key(0, TILE_STATUS)), SATURATED);
+      stimulus.delete();
+      add_crossing(12'h382, number, delay);
+      number = number + 12'h1;
+      crossing_start.delete();
+      fork
+        start_with_stimulus();
+        begin
+          wait (run_acknowledged);
+          repeat (4) @(posedge reg_clk);
+          write_register(16'(tile_key(0, TILE_STATUS)), SATURATED);
+        end
+      join
+      drain();
+      stop_run();
+      read_register(16'(tile_key(0, TILE_STATUS)), value);
+      outcome[delay] = value[2];
+      if (delay > 0 && outcome[delay] != outcome[delay - 1]) begin
+        steps++;
+        step = delay;
+      end
+    end
+    $display("saturated: a set %0d clk cycles or more after the sweep's start survives the clear", step);
+    if (outcome[0] !== 1'b0 || outcome[CLEAR_SWEEP - 1] !== 1'b1 || steps != 1) begin
+      fail($sformatf("clear sweep: %0d changes, first %0d, last %0d; a clear must lose exactly the sets before it",
+                     steps, outcome[0], outcome[CLEAR_SWEEP - 1]));
+    end
+    write_register({REGION_BROADCAST, TILE_STATUS}, SATURATED);
+    check_all_saturated(1'b0, "after the sweep");
+
+    // core reset alone in traffic, with a read held across it
+    set_every_tile(number);
+    read_register(idle_status, value);
+    normal_edges = access_edges;
+    quiet_traffic(number, 10);
+    crossing_start.delete();
+    fork
+      start_with_stimulus();
+      begin
+        wait (run_acknowledged);
+        repeat (40) @(negedge clk);
+        #(clk_period * 0.2);
+        if (!stimulus_active) begin
+          fail("quiet traffic ended before the core reset");
+        end
+        rst_n = 1'b0;
+        expected_records.delete();
+        model_reset();
+        fork
+          begin
+            repeat (2) @(posedge reg_clk);
+            read_register(idle_status, value);
+            held_edges = ack_edge - release_edge - 1;
+          end
+          begin
+            repeat (8) @(posedge reg_clk);
+            #(3.13);
+            rst_n = 1'b1;
+            release_edge = reg_edges;
+          end
+        join
+        if (held_edges > normal_edges) begin
+          fail("status read held across the core reset acknowledged later than a normal access");
+        end
+        if (value !== 32'h0) begin
+          fail($sformatf("first access after the core reset read TILE_STATUS %08h, expected 00000000", value));
+        end
+        repeat (50) @(negedge clk);
+        stimulus_abort = 1'b1;
+      end
+    join
+    stimulus_abort = 1'b0;
+    check_all_saturated(1'b0, "after the core reset");
+    apply_config();
+
+    // register port reset alone in traffic, status read in its first accepted cycle
+    set_every_tile(number);
+    check_model(read_address);
+    cut_edges = access_edges;
+    check_model(idle_status);
+    normal_edges = access_edges;
+    if (model_read(idle_status) !== SATURATED) begin
+      fail("register model lost the saturated bit before the port reset");
+    end
+    quiet_traffic(number, 10);
+    crossing_start.delete();
+    fork
+      start_with_stimulus();
+      begin
+        wait (run_acknowledged);
+        repeat (30) @(negedge clk);
+        if (!stimulus_active) begin
+          fail("quiet traffic ended before the register port reset");
+        end
+        cut_access(1'b0, read_address, 32'h0, cut_edges - 1, idle_status, normal_edges);
+      end
+    join
+    drain();
+    stop_run();
+    check_all_saturated(1'b1, "after the register port reset");
+    $display("saturated: %0d records checked", records_checked);
+  endtask
+
   // watchdog and run selection
   real limit_ns = 400000.0;
 
@@ -1582,6 +1856,7 @@ module polecat_mtp_tb;
       "reg_reset": run_reg_reset();
       "stop": run_stop();
       "datapath": run_datapath();
+      "saturated": run_saturated();
       default: abort($sformatf("unknown test %s", test_name));
     endcase
     if (expected_records.size() != 0) begin
