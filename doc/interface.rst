@@ -391,7 +391,7 @@ Tile registers
      - ``TILE_STATUS``
      - R, W1C
      - 0
-     - 0: constant write refused (sticky, write 1 to clear, accepted while running); 1: busy
+     - 0: constant write refused (sticky, write 1 to clear, accepted while running); 1: busy; 2: saturated (sticky, write 1 to clear, accepted while running)
    * - 0x011
      - ``TILE_EVENTS``
      - R
@@ -434,6 +434,31 @@ A constant is applied only while the run bit is clear and the unit is idle (no a
 Otherwise the write is acknowledged, not applied, and sets bit 0 of the unit's status register.
 Unused bits read zero.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+Bit 2 of ``TILE_STATUS`` is set on the cycle that the tile writes the result of a valid chain whose chi-square sum overflowed its 20 bits.
+Such a chain never passes, whatever the cut, so the flag tells software that the weights or the cut hide candidates rather than reject them.
+The event comes from an engine's accumulator.
+A chain split across two engines would set it from the merged total, but with four engines no chain is split.
+Chains that are not valid, and crossings dropped whole, never set it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Bit 2 afterwards
+   * - write with bit 2 set, to the tile or to the broadcast region, stopped or running
+     - clear in every tile written
+   * - write with bit 2 clear, including a write of 1 to bit 0 only
+     - unchanged
+   * - saturating result and clear on the same cycle
+     - set
+   * - ``rst_n`` alone
+     - clear, and a register access taken in the first cycle after the reset ends reads 0
+   * - ``reg_rst_n`` alone
+     - unchanged, and the access in the first accepted cycle after the reset reads it as it was
+
 Requests that meet
 ------------------
 
@@ -443,6 +468,8 @@ Requests that meet
    * - Case
      - Outcome
    * - write of 1 to a status error bit on the cycle that a refused write sets it
+     - the bit stays set
+   * - write of 1 to ``TILE_STATUS`` bit 2 on the cycle that a saturating result sets it
      - the bit stays set
    * - a counter event on the cycle that the counter is read
      - the read returns the value before the event

@@ -218,6 +218,8 @@ For term (c, j), theta is the angle of the chain's station-j segment (signed 16 
 The engine's accumulator is 20 bits wide and saturates, with a sticky overflow bit, so a chain whose sum overflowed never passes.
 The compare runs beside the add on the carry-save form of accumulator, term and negated cut, so the accumulate-compare fits one cycle at the slow corner.
 For a split chain the merge adds the two partial sums and compares the total with the cut.
+A valid chain whose sum overflowed sets the tile's sticky saturation flag (bit 2 of ``TILE_STATUS``) as its result is written, from the accumulator, or from the merged total for a split chain, which four engines never give.
+Only a write of 1 to that bit or the core reset clears it, and a set on the cycle of a clear wins.
 
 Ranking
 ~~~~~~~
