@@ -1767,6 +1767,7 @@ module polecat_mtp_tb;
       start_with_stimulus();
       begin
         wait (run_acknowledged);
+        wait (!port_busy);
         repeat (40) @(negedge clk);
         #(clk_period * 0.2);
         if (!stimulus_active) begin
