@@ -53,7 +53,7 @@ check-base: $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TOP)/reports/check_f
 $(TILE)/stamps/base: $(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt FORCE
 	$(stamp)
 $(TILE)/base.odb: $(TILE)/stamps/base
-	@mkdir -p $(TILE)/reports
+	@mkdir -p $(TILE)/reports $(TILE)/logs
 	cp $(BASE_TILE)/final.odb $@
 	cp $(BASE_TILE)/final.def $(TILE)/base.def
 	cp $(BASE_TILE)/final.gds $(TILE)/base.gds
@@ -64,7 +64,7 @@ $(TOP)/stamps/base: $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/bump
   $(BASE_TOP)/reports/scan_chains.txt FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/stamps/base
-	@mkdir -p $(TOP)/reports
+	@mkdir -p $(TOP)/reports $(TOP)/logs
 	cp $(BASE_TOP)/final.odb $@
 	cp $(BASE_TOP)/final.def $(TOP)/final.def
 	cp $(BASE_TOP)/final.def $(TOP)/base.def

@@ -146,6 +146,7 @@ gds-top: $(TOP)/final.gds
 $(TOP)/stamps/gds: $(TOP)/final.odb flow/top_stream_gds.py $(TILE)/final.gds $(TOP_TILE_LEF) FORCE
 	$(stamp)
 $(TOP)/final.gds: $(TOP)/stamps/gds
+	@mkdir -p $(TOP)/logs
 	klayout -zz -r flow/top_stream_gds.py -rd top=polecat_mtp -rd def_file=$(TOP)/final.def \
 	  -rd block=polecat_tile -rd block_gds=$(TILE)/final.gds -rd block_lef=$(TOP_TILE_LEF) \
 	  -rd out_file=$@ > $(TOP)/logs/stream_gds.log 2>&1 || { tail -20 $(TOP)/logs/stream_gds.log; exit 1; }
