@@ -215,3 +215,14 @@ integration-tables: $(foreach corner,ss tt ff,$(TOP)/reports/flat_func_$(corner)
   $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run the reports come from"; exit 1; }
 	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" $(if $(TABLES),--tables $(TABLES))
+
+# Layers of the tile and the block that the patch changed against the base,
+# for the integration notes. The comparison exits 1 on a difference, which is
+# the expected outcome here, and 2 on a file it cannot read.
+.PHONY: masks
+masks: $(TILE)/final.gds $(TOP)/final.gds $(TILE)/base.odb $(TOP)/final.odb scripts/gds_layer_diff.py
+	for level in $(TILE) $(TOP); do \
+	  python3 scripts/gds_layer_diff.py $$level/base.gds $$level/final.gds > $$level/reports/masks.txt; \
+	  test $$? -le 1 || exit 1; \
+	  echo "== $$level"; cat $$level/reports/masks.txt; \
+	done
