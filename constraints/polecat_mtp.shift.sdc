@@ -7,16 +7,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode, every scan flip-flop takes its scan input. The enable is held
-# at the flip-flops, not at scan_en, because the clock gates' Liberty passes
-# only the falling edge to GCLK while their SE is held at 1.
-# A timing model holds no flip-flops, so there the port takes the constant.
-set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
-if {[llength $scan_flops]} {
-  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-} else {
-  set_case_analysis 1 [get_ports scan_en]
-}
+# shift mode, every scan flip-flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
 # test mode, each reset synchroniser passes its reset pin straight through
 set_case_analysis 1 [get_ports scan_mode]
 

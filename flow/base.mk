@@ -36,12 +36,15 @@ $(BASE)/checked: $(BUILD)/stamps/base
 $(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt \
   $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TILE)/final.gds \
   $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/final.gds $(BASE_TOP)/bump_sources.toml \
-  $(BASE_TOP)/reports/scan_chains.txt $(BASE_TOP)/reports/check_floorplan.txt: $(BASE)/checked
+  $(BASE_TOP)/views/polecat_mtp.v $(BASE_TOP)/reports/scan_chains.txt $(BASE_TOP)/reports/check_floorplan.txt: \
+  $(BASE)/checked
 	@test -s $@
 
 # The patch leaves every cell where it stands, so the floorplan checks of the
 # base, made by its own flow on its placed databases, hold for the release.
-check-base: $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TOP)/reports/check_floorplan.txt
+check-base: $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TOP)/reports/check_floorplan.txt $(TOP)/final.odb
+	cmp $(TOP)/final.def $(BASE_TOP)/final.def \
+	  || { echo "check-base: the top's layout is no longer release 1.1's"; exit 1; }
 	@tail -1 $(BASE_TILE)/reports/check_floorplan.txt
 	@grep -qx "check_floorplan: all checks passed" $(BASE_TILE)/reports/check_floorplan.txt \
 	  || { echo "check-base: the tile's floorplan check did not pass"; exit 1; }
@@ -60,14 +63,14 @@ $(TILE)/base.odb: $(TILE)/stamps/base
 	cp $(BASE_TILE)/reports/scan_chains.txt $(TILE)/reports/scan_chains.txt
 
 # the top's own layout is the base's, unchanged
-$(TOP)/stamps/base: $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/bump_sources.toml \
-  $(BASE_TOP)/reports/scan_chains.txt FORCE
+$(TOP)/stamps/base: $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/views/polecat_mtp.v \
+  $(BASE_TOP)/bump_sources.toml $(BASE_TOP)/reports/scan_chains.txt FORCE
 	$(stamp)
 $(TOP)/final.odb: $(TOP)/stamps/base
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	cp $(BASE_TOP)/final.odb $@
 	cp $(BASE_TOP)/final.def $(TOP)/final.def
-	cp $(BASE_TOP)/final.def $(TOP)/base.def
+	cp $(BASE_TOP)/views/polecat_mtp.v $(TOP)/base.v
 	cp $(BASE_TOP)/final.gds $(TOP)/base.gds
 	cp $(BASE_TOP)/reports/scan_chains.txt $(TOP)/reports/scan_chains.txt
 	cp $(BASE_TOP)/bump_sources.toml $(TOP)/bump_sources.toml

@@ -9,10 +9,9 @@ gds = "build/polecat_mtp/final.gds"
 
 # The top's own layout is release 1.1's, and only the tiles' metal changed.
 [frozen]
-start = "build/polecat_mtp/base.def"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "release 1.2 changes the tiles in metal alone and leaves the top's layout as it was"
+start = "build/polecat_mtp/base.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+reason = "release 1.2 changes the tiles in metal alone and leaves the top as it was; the top's DEF is byte for byte release 1.1's, which the build checks, and the command takes no start equal to the final layout"
 
 [[mode]]
 name = "func"
