@@ -183,10 +183,20 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N16
      - In shift mode ``scan_en`` was held at 1 at the port, which also holds each clock gate's SE. The kit's ICG Liberty then leaves only a falling GCLK arc in OpenSTA, so plain OpenSTA and the flat timing clocked the 3,304 gated registers of a tile on the falling edge alone.
      - minor
-     - The shift constraints of both levels hold the SE pin of every scan flip-flop (SDFH) at 1 and leave ``scan_en`` and the clock gates free. The sign-off command rewrites that Liberty arc and timed every register in shift mode before and after the change.
+     - The sign-off command rewrites that Liberty arc, so its shift-mode timing covers every register: at both levels its shift mode times the functional mode's endpoints, and shift setup at SS and hold at FF pass. Holding the flip-flops' SE pins in place of ``scan_en`` made OpenSTA clock the gated registers on the rising edge too, but the clock gates' SE pins then became endpoints that the tiles' timing models, written from the functional constraints, lack, and the hand-off model check failed. The change was withdrawn, so plain OpenSTA, the project's flat timing and the hand-off constraint check still see the falling edge alone in shift mode. Open until a shift-mode timing model of the tile is written.
      - ``runs/shift_timing.rst``
    * - N17
      - Block clock skew rose from 18.4 to 36.1 ps at SS (flat) in release 1.1 and was not traced.
      - minor
      - The earliest registers (279.0 ps) are 70 of the top's flip-flops in the central channel on the light ``clkbuf_1_0_0_clk`` half of the top's H-tree, and the latest (315.1 ps) are clock-gated flip-flops of ``u_tile_2``, whose pins are matched to the column's mean. The skew stays within the 100 ps limit.
      - ``runs/block_skew.rst``
+   * - N18
+     - Release 1.1's run stopped at its last step, and its integration tables were written afterwards by a mended script, so the release was not one whole run.
+     - minor
+     - Release 1.2's run goes from a fresh clone through every step, pictures, layer comparison and tables included, with nothing mended afterwards.
+     - ``runs/release_1_2.rst``
+   * - N19
+     - The saturation flag keeps a set that meets a clear on one cycle, but the bench reads it only at the block's ports, where a set that wins cannot be told from a clear that lands one cycle later.
+     - minor
+     - None in the design. The bench sweeps a clear across a set one cycle at a time and sees a single change from clear to set; a test of ``tile_regs`` alone would show the same-cycle case and has not been written.
+     - bench ``saturated`` (sweep); the equivalence and RTL checks of sign-off, which compare the patched flag with the RTL register

@@ -18,12 +18,18 @@ The sign-off command does not see this.
 It reads a copy of each SEQ Liberty file in which the ``when`` of the first arc is removed (10 lines in each file, one for each ICG cell, in ``liberty/`` of its output folder), so the default arc stays enabled.
 Its own timing therefore clocked every register on the rising edge in shift mode already, and only plain OpenSTA and OpenROAD with the kit's Liberty (the hand-off check and the project's flat timing) lost them.
 
-Fix
----
+Constraint change, tried and withdrawn
+--------------------------------------
 
-The shift constraints now hold the SE pin of every scan flip-flop (``SDFH*``) at 1 and leave ``scan_en`` free, so the clock gates' SE and ENA carry no constant and their default arc passes both edges in any timer.
-The pins are found by cell, so the top's file also holds the tiles' flip-flops when both levels are linked together in the flat timing.
-``scan_en`` now has its own paths to the gates' SE pins in shift mode, under the shift port budgets.
+A change to the shift constraints of both levels held the SE pin of every scan flip-flop (``SDFH*``) at 1 and left ``scan_en`` free, so the clock gates' SE and ENA carried no constant and their default arc passed both edges in any timer.
+The sign-off figures below come from that trial on the base layout.
+``scan_en`` then had its own paths to the gates' SE pins in shift mode, and these became timed endpoints.
+
+The hand-off model check (``make handoff``) then failed: ``model check: u_tile_0/scan_en is timed in build/model_check/block_flat_shift_ss_setup.txt only``.
+The tile's timing models are written from the functional constraints, where ``scan_en`` is held at 0, so they carry no arc from ``scan_en`` to the gates, and the flat timing of the block now timed one.
+A shift-mode timing model of the tile would close that gap, and it was not written for this release.
+The change was withdrawn, and release 1.2 keeps release 1.1's shift constraints.
+Sign-off's shift timing covers every register with them, as the "before" rows show, while plain OpenSTA and OpenROAD with the kit's Liberty, which the project's flat timing and the hand-off constraint check use, still clock the gated registers on the falling edge alone in shift mode.
 
 Sign-off timing
 ---------------
@@ -133,5 +139,5 @@ After the change the top's shift mode adds the SE pins of its 35 clock gates to 
 Not checked
 -----------
 
-* The flat timing of both levels (``make flat-timing-top``), the hand-off constraint check and the timing-model check were not rerun with the new files. The hand-off reference pins of shift mode may move, since gated registers now have a rising arrival in OpenROAD.
+* The flat timing of both levels (``make flat-timing-top``) and the hand-off constraint check were not run with the trial files, and no plain OpenSTA session was run with them.
 * No shift path missed in any run here.
