@@ -4,7 +4,35 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
-These notes describe release 1.1, commit ``69901fb`` (``runs/release_1_1.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+These notes describe release 1.2, commit ``e014b3a`` (``runs/release_1_2.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 adds one register bit and changes metal and via layers alone.
+
+* ``TILE_STATUS`` bit 2 of every tile is a sticky flag that a chain's saturated chi-square sets (``doc/interface.rst``). Software that wrote 0 to the reserved bits of ``TILE_STATUS`` is unaffected, since only a 1 in bit 2 clears the flag.
+* The tile's base layers, cells, placement, pins, clock tree and outline are release 1.1's. The flag and its read are built from the tile's spare cells and joined by new wires on M2 to M6 (``runs/metal_patch.rst``).
+* The block's own layout is release 1.1's, byte for byte in its DEF. Only the tiles' copies inside the block GDS change.
+* The tile's LEF is unchanged. Its Liberty views, netlist and SPEF, and the block's Liberty views, netlist and SPEF, are written again from the patched layout.
+
+The masks that change, from the comparison of release 1.1's and 1.2's GDS at both levels (``make masks``), are these, named by the kit's layer map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS number
+     - Changed
+   * - M2, M3, M4, M5, M6
+     - 20, 30, 40, 50, 60
+     - yes
+   * - V1, V2, V3, V4, V5
+     - 21, 25, 35, 45, 55
+     - yes
+   * - M1, M7 to M9, V0, V6 to V8 and every base layer
+     -
+     - no
 
 Views
 -----
