@@ -262,7 +262,7 @@ $(TILE)/reports/cells.txt: $(TILE)/stamps/cells
 
 # pictures of the placed and the routed tile, drawn by openroad from the DEF
 images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png $(TILE)/reports/spares.png
-$(TILE)/reports/placed.png: export IMAGE_DEF := $(BASE_TILE)/placed.def
+$(TILE)/reports/placed.png: export IMAGE_DEF = $(BASE_TILE)/placed.def
 $(TILE)/reports/placed.png: export IMAGE_WIRES := false
 $(TILE)/reports/routed.png: export IMAGE_DEF := $(TILE)/final.def
 $(TILE)/reports/routed.png: export IMAGE_WIRES := true
@@ -271,7 +271,7 @@ $(TILE)/reports/spares.png: export IMAGE_WIRES := false
 $(TILE)/reports/spares.png: export IMAGE_HIGHLIGHT := spare_*
 $(TILE)/reports/spares.png: IMAGE_GUI := -gui
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
-$(TILE)/reports/placed.png: $(BASE)/checked scripts/layout_image.tcl
+$(TILE)/reports/placed.png: $(BUILD)/base/checked scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/spares.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/%.png:

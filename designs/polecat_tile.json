@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=stop",
-      "+test=datapath"
+      "+test=datapath",
+      "+test=saturated"
     ],
     "instance": "dut.u_tile_0",
     "timescale": "1ns/1ps"
