@@ -193,7 +193,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N18
      - Release 1.1's run stopped at its last step, and its integration tables were written afterwards by a mended script, so the release was not one whole run.
      - minor
-     - Release 1.2's run goes from a fresh clone through every step, pictures, layer comparison and tables included, with nothing mended afterwards.
+     - Release 1.2's run went from a fresh clone through every step, but its pictures' step failed on a Makefile rule that named the base folder before it was set. The rule was mended afterwards and the pictures drawn from the release build; the tables, masks and sign-off results are the run's own. Open: a whole run has not yet been shown.
      - ``runs/release_1_2.rst``
    * - N19
      - The saturation flag keeps a set that meets a clear on one cycle, but the bench reads it only at the block's ports, where a set that wins cannot be told from a clear that lands one cycle later.

@@ -11,8 +11,8 @@ polecat_mtp,exceptions,18
 polecat_mtp,hold_slack_ns,0.015364
 polecat_mtp,max_delays_ns,10.926
 polecat_mtp,period_ns,0.926
-polecat_mtp,power_mw,112.063
-polecat_mtp,setup_slack_ns,0.065423
+polecat_mtp,power_mw,112.096
+polecat_mtp,setup_slack_ns,0.065704
 polecat_mtp,synth_cells,16194
 polecat_mtp,timed_endpoints,21086
 polecat_mtp,wire_length_um,478096
@@ -25,10 +25,10 @@ polecat_tile,core_area_um2,8536.12
 polecat_tile,die_area_um2,8948.56
 polecat_tile,excepted_endpoints,0
 polecat_tile,exceptions,2
-polecat_tile,hold_slack_ns,0.014005
+polecat_tile,hold_slack_ns,0.014029
 polecat_tile,period_ns,0.926
-polecat_tile,power_mw,12.77
-polecat_tile,setup_slack_ns,0.030484
-polecat_tile,synth_cells,31339
-polecat_tile,timed_endpoints,28068
-polecat_tile,wire_length_um,157648
+polecat_tile,power_mw,12.7741
+polecat_tile,setup_slack_ns,0.030493
+polecat_tile,synth_cells,31433
+polecat_tile,timed_endpoints,28070
+polecat_tile,wire_length_um,160143
