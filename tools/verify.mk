@@ -53,3 +53,39 @@ define prove_equal
 	  esac
 	@echo "equivalence: PASS"
 endef
+
+# unit test of the tile's registers
+.PHONY: unit-tile-regs unit-tile-regs-mutant
+
+UNIT := $(BUILD)/unit
+UNIT_TILE_REGS_TB := tb/unit/tile_regs_unit_tb.sv
+# $(call tile_regs_files,tile_regs source)
+tile_regs_files = rtl/polecat_pkg.sv rtl/clock_gate.sv rtl/constant_register.sv $(1) \
+  tb/models/icg_cell.sv $(UNIT_TILE_REGS_TB)
+
+unit-tile-regs:
+	$(call simulate4,tile_regs_unit_tb,$(call tile_regs_files,rtl/tile_regs.sv),$(UNIT)/tile_regs.log)
+	@grep -h "^tile regs unit:\|^TILE REGS UNIT" $(UNIT)/tile_regs.log
+	@grep -qx "TILE REGS UNIT PASS" $(UNIT)/tile_regs.log \
+	  || { echo "unit-tile-regs: no pass line in $(UNIT)/tile_regs.log"; exit 1; }
+
+# The copy lets a clear win over a set on one cycle. The target passes only
+# if the test fails on it, at a set and a clear that meet.
+UNIT_MUTANT := $(UNIT)/mutant
+unit-tile-regs-mutant:
+	@mkdir -p $(UNIT_MUTANT)
+	cp rtl/tile_regs.sv $(UNIT_MUTANT)/tile_regs.sv
+	sed -i 's/saturated <= saturation_event | (saturated & !clear_saturated);/saturated <= (saturation_event | saturated) \& !clear_saturated;/' \
+	  $(UNIT_MUTANT)/tile_regs.sv
+	@! cmp -s rtl/tile_regs.sv $(UNIT_MUTANT)/tile_regs.sv \
+	  || { echo "unit-tile-regs-mutant: FAIL, the flag's next state was not found in rtl/tile_regs.sv"; exit 1; }
+	@diff rtl/tile_regs.sv $(UNIT_MUTANT)/tile_regs.sv || true
+	poppy sim --threads $(THREADS) --top tile_regs_unit_tb --seed $(SIM_SEED) \
+	  $(call tile_regs_files,$(UNIT_MUTANT)/tile_regs.sv) > $(UNIT_MUTANT)/tile_regs.log 2>&1; \
+	  status=$$?; echo "exit $$status"; \
+	  if [ $$status -eq 0 ]; then tail -5 $(UNIT_MUTANT)/tile_regs.log; \
+	    echo "unit-tile-regs-mutant: FAIL, the test passed on the mutant"; exit 1; fi
+	@grep -h "^ERROR: .*tile regs unit: set and clear on one cycle" $(UNIT_MUTANT)/tile_regs.log \
+	  || { tail -20 $(UNIT_MUTANT)/tile_regs.log; echo "unit-tile-regs-mutant: FAIL, the test failed elsewhere"; exit 1; }
+	@! grep -q "^TILE REGS UNIT PASS" $(UNIT_MUTANT)/tile_regs.log
+	@echo "unit-tile-regs-mutant: PASS, the test fails on the mutant"
