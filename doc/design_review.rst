@@ -198,5 +198,5 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N19
      - The saturation flag keeps a set that meets a clear on one cycle, but the bench reads it only at the block's ports, where a set that wins cannot be told from a clear that lands one cycle later.
      - minor
-     - None in the design. The bench sweeps a clear across a set one cycle at a time and sees a single change from clear to set; a test of ``tile_regs`` alone would show the same-cycle case and has not been written.
-     - bench ``saturated`` (sweep); the equivalence and RTL checks of sign-off, which compare the patched flag with the RTL register
+     - None in the design. The bench sweeps a clear across a set one cycle at a time and sees a single change from clear to set. The unit test of ``tile_regs`` alone drives a set and a clear on one cycle, from a clear flag and from a set one, and reads the flag set; it fails on a copy of the module in which the clear wins.
+     - bench ``saturated`` (sweep); ``tb/unit/tile_regs_unit_tb.sv`` and its mutant (``make unit-tile-regs``, ``make unit-tile-regs-mutant``); the equivalence and RTL checks of sign-off, which compare the patched flag with the RTL register
