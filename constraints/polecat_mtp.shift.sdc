@@ -7,8 +7,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# shift mode, every scan flip-flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# shift mode, every scan flip-flop takes its scan input. The enable is held
+# at the flip-flops rather than at scan_en, because OpenSTA passes only the
+# falling edge through a clock gate whose SE is held at 1 (the kit's ICG
+# Liberty conditions its rising GCLK arc on SE). A timing model holds no
+# flip-flops, so there the port takes the constant.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+if {[llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $clock_gates]} {
+  # scan_en is steady through the whole shift, so the clock gates' setup and
+  # hold checks on SE are left out here, as in the functional mode
+  set_disable_timing -from CLK -to SE $clock_gates
+}
 # test mode, each reset synchroniser passes its reset pin straight through
 set_case_analysis 1 [get_ports scan_mode]
 

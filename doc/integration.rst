@@ -119,9 +119,10 @@ OpenSTA and OpenROAD take the pin's late clock arrival for setup and its early a
 With the same constraints, the layout flow's timer gives the block's outputs up to 46 ps less slack at SS than OpenROAD, and the tile's outputs up to 20 ps less, while the input ports' slacks agree within 2.5 ps.
 The integrator must check which way the chip's timer counts before taking the output budgets at the margin.
 
-In shift mode, with ``scan_en`` holding the clock gates open, OpenSTA and OpenROAD see only the falling clock edge behind each clock gate (3,304 of the tile's 6,871 registers), so those registers' paths are not timed by them in that mode.
-The timer of the layout flow times them.
-For this reason the reference registers of the hand-off files are found by OpenROAD, which picks only registers that it clocks on the rising edge.
+In shift mode the constraints hold the SE pin of every scan flip-flop at 1, not ``scan_en`` at the port, and leave out the clock gates' setup and hold checks on SE, since ``scan_en`` is steady through a shift.
+The kit's ICG Liberty conditions the rising GCLK arc on SE, so OpenSTA passes only the falling edge through a clock gate whose SE is held at 1.
+With ``scan_en`` held at the port, as in release 1.1, plain OpenSTA timed 7,044 of the tile's 14,035 setup endpoints in shift mode, and with the present files it times all of them, each on the rising edge (``make shift-endpoints-tile``).
+A rewrite of the shift files must keep this form.
 
 Clocks
 ------

@@ -49,10 +49,10 @@ $(HANDOFF)/polecat_mtp/polecat_mtp_%.spef: $(TOP)/views/polecat_mtp.spef
 # names listed. The drivers file takes the same rewriting.
 #
 # The pins are found by OpenROAD, the sign-off's own timer, on the routed
-# netlist at SS, TT and FF in one session. The layout tool picked a register
-# behind a clock gate in shift mode, which OpenSTA clocks on the falling edge
-# alone while scan_en holds the gate open, so in plain OpenSTA every port
-# budget of that file was dropped without a message.
+# netlist at SS, TT and FF in one session. With scan_en held at the port, as
+# in release 1.1, the layout tool picked a register behind a clock gate in
+# shift mode, which OpenSTA then clocked on the falling edge alone, so in
+# plain OpenSTA every port budget of that file was dropped without a message.
 HANDOFF_SDC := $(BUILD)/handoff_sdc
 HANDOFF_SDC_MODES := func shift
 corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(flat_corner_names)))
