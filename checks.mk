@@ -107,6 +107,33 @@ ci-checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CI_CHECKS)"
 
+# Shift mode in plain OpenSTA with the kit's Liberty must time the tile's
+# functional endpoints, each on the rising edge. SHIFT_SDC can name another
+# shift constraint file to be judged.
+.PHONY: shift-endpoints-tile
+ENDPOINTS := $(BUILD)/endpoints
+.PRECIOUS: $(ENDPOINTS)/stamps/%
+SHIFT_SDC := constraints/polecat_tile.shift.sdc
+endpoint_sdc_func := constraints/polecat_tile.func.sdc
+endpoint_sdc_shift = $(SHIFT_SDC)
+shift-endpoints-tile: $(ENDPOINTS)/polecat_tile_func.txt $(ENDPOINTS)/polecat_tile_shift.txt scripts/compare_endpoints.py
+	python3 scripts/compare_endpoints.py $(word 1,$^) $(word 2,$^)
+
+$(ENDPOINTS)/stamps/polecat_tile_func: $(endpoint_sdc_func)
+$(ENDPOINTS)/stamps/polecat_tile_shift: $(endpoint_sdc_shift)
+$(ENDPOINTS)/stamps/polecat_tile_%: $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.lib \
+  scripts/shift_endpoints.tcl FORCE
+	$(stamp)
+$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_NETLIST := $(TILE)/views/polecat_tile.v
+$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_MODULE := polecat_tile
+$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_SPEF := $(TILE)/views/polecat_tile_ss.spef
+$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_SDC = $(endpoint_sdc_$*)
+$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_REPORT = $@
+$(ENDPOINTS)/polecat_tile_%.txt: $(ENDPOINTS)/stamps/polecat_tile_%
+	@mkdir -p $(ENDPOINTS)/logs
+	sta -no_splash -exit scripts/shift_endpoints.tcl > $(ENDPOINTS)/logs/polecat_tile_$*.log 2>&1 \
+	  || { tail -20 $(ENDPOINTS)/logs/polecat_tile_$*.log; exit 1; }
+
 # sum of the two levels' drops per rail, from the sign-off reports
 ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
@@ -115,7 +142,7 @@ ir-sum:
 # figures recorded, then the project's own checks. Each step runs whatever
 # the others gave, and its time is printed.
 SIGNOFF_STEPS := all signoff-tile signoff-top check-base reports-tile cells-top flat-timing-top \
-  ir-sum reset-check scan-check-final-tile scan-check-top
+  shift-endpoints-tile ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
