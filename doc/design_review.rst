@@ -181,10 +181,10 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - The check also compares setup and hold at TT in functional mode, and setup at SS and hold at FF with the shift constraints, under the same 10 ps allowance. Shift mode is compared against the functional-mode models, since the models are written from the functional constraints.
      - ``make handoff`` (``model-check``); ``runs/liberty_check.rst``
    * - N16
-     - In shift mode ``scan_en`` was held at 1 at the port, which also holds each clock gate's SE. The kit's ICG Liberty then leaves only a falling GCLK arc in OpenSTA, so plain OpenSTA and the flat timing clocked the 3,304 gated registers of a tile on the falling edge alone.
+     - In shift mode ``scan_en`` was held at 1 at the port, which also holds each clock gate's SE. The kit's ICG Liberty then leaves only a falling GCLK arc in OpenSTA, so plain OpenSTA and OpenROAD clocked the 3,304 gated registers of a tile on the falling edge alone.
      - minor
-     - The sign-off command rewrites that Liberty arc, so its shift-mode timing covers every register: at both levels its shift mode times the functional mode's endpoints, and shift setup at SS and hold at FF pass. Holding the flip-flops' SE pins in place of ``scan_en`` made OpenSTA clock the gated registers on the rising edge too, but the clock gates' SE pins then became endpoints that the tiles' timing models, written from the functional constraints, lack, and the hand-off model check failed. The change was withdrawn, so plain OpenSTA, the project's flat timing and the hand-off constraint check still see the falling edge alone in shift mode. Open until a shift-mode timing model of the tile is written.
-     - ``runs/shift_timing.rst``
+     - The shift constraints of both levels hold the SE pin of every scan flip-flop instead of ``scan_en``, and disable the clock gates' checks from CLK to SE, since ``scan_en`` is steady through a shift and neither mode timed them before. Plain OpenSTA then times the tile's 14,035 functional setup endpoints in shift mode, each on the rising edge, against 7,044 with the old file, and the hand-off check times every port figure in both of its timers. Sign-off's own shift timing, which rewrites that Liberty arc, covered every register before and after, at the functional mode's endpoints; shift setup at SS and hold at FF pass at both levels. A first form without the disabled checks failed the hand-off model check and was withdrawn.
+     - ``make shift-endpoints-tile`` (fails on ``tests/cases/tile_shift_port_held.sdc``); ``runs/shift_timing.rst``
    * - N17
      - Block clock skew rose from 18.4 to 36.1 ps at SS (flat) in release 1.1 and was not traced.
      - minor

@@ -1,7 +1,7 @@
 Shift-mode timing behind the clock gates
 ========================================
 
-The shift constraints of both levels held ``scan_en`` at 1 at the port.
+Up to release 1.1 the shift constraints of both levels held ``scan_en`` at 1 at the port.
 That value also reaches the SE pin of every clock gate, and the kit's ICG cells (``asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib``, cell ``ICGx8DC_ASAP7_75t_L`` for example) give the arc from CLK to GCLK three times:
 
 .. code-block:: text
@@ -14,130 +14,129 @@ OpenSTA takes the unconditioned arc as the default of the conditioned ones and d
 With SE at 1 the first condition is true, so only the falling arc is left and the gated registers (3,304 of a tile's 6,871) are clocked on the falling edge alone.
 The same happens with ENA held at 1.
 
-The sign-off command does not see this.
-It reads a copy of each SEQ Liberty file in which the ``when`` of the first arc is removed (10 lines in each file, one for each ICG cell, in ``liberty/`` of its output folder), so the default arc stays enabled.
-Its own timing therefore clocked every register on the rising edge in shift mode already, and only plain OpenSTA and OpenROAD with the kit's Liberty (the hand-off check and the project's flat timing) lost them.
+The sign-off command reads a copy of each SEQ Liberty file in which the ``when`` of the first arc is removed (10 lines in each file, one for each ICG cell, in ``liberty/`` of its output folder), so the default arc stays enabled.
+Its own shift timing therefore clocked every register on the rising edge already.
+Plain OpenSTA and OpenROAD with the kit's Liberty, which the hand-off constraint check and an integrator's timer use, lost those registers.
 
-Constraint change, tried and withdrawn
---------------------------------------
+Fix
+---
 
-A change to the shift constraints of both levels held the SE pin of every scan flip-flop (``SDFH*``) at 1 and left ``scan_en`` free, so the clock gates' SE and ENA carried no constant and their default arc passed both edges in any timer.
-The sign-off figures below come from that trial on the base layout.
-``scan_en`` then had its own paths to the gates' SE pins in shift mode, and these became timed endpoints.
+The shift constraints of both levels now hold the SE pin of every scan flip-flop (``SDFH*``) at 1 and leave ``scan_en`` free, so the clock gates' SE and ENA carry no constant and their default arc passes both edges in any timer.
+Where a timing model stands alone and holds no flip-flops, the port takes the constant.
+The clock gates' setup and hold checks from CLK to SE are disabled in shift mode (``set_disable_timing -from CLK -to SE``), because ``scan_en`` is steady through a shift and the functional mode holds it at 0, so neither mode timed those checks before.
 
-The hand-off model check (``make handoff``) then failed: ``model check: u_tile_0/scan_en is timed in build/model_check/block_flat_shift_ss_setup.txt only``.
-The tile's timing models are written from the functional constraints, where ``scan_en`` is held at 0, so they carry no arc from ``scan_en`` to the gates, and the flat timing of the block now timed one.
-A shift-mode timing model of the tile would close that gap, and it was not written for this release.
-The change was withdrawn, and release 1.2 keeps release 1.1's shift constraints.
-Sign-off's shift timing covers every register with them, as the "before" rows show, while plain OpenSTA and OpenROAD with the kit's Liberty, which the project's flat timing and the hand-off constraint check use, still clock the gated registers on the falling edge alone in shift mode.
+A first form of the change, without the disabled checks, was tried and withdrawn before commit ``e014b3a``.
+``scan_en`` then had its own paths to the gates' SE pins, which became 133 timed endpoints in the tile and 35 in the top.
+The hand-off model check failed (``model check: u_tile_0/scan_en is timed in build/model_check/block_flat_shift_ss_setup.txt only``), because the tiles' timing models are written from the functional constraints and carry no arc from ``scan_en``.
+With the checks disabled, ``scan_en`` reaches no timed endpoint in either mode, and the functional models serve shift mode as before.
 
-Sign-off timing
----------------
+Plain OpenSTA
+-------------
 
-The base layout of release 1.1 was timed with links to its files in the build folder:
+``make shift-endpoints-tile`` times the routed tile netlist with its SS parasitics in OpenSTA with the kit's Liberty, once with the functional and once with the shift constraints (``scripts/shift_endpoints.tcl``).
+``scripts/compare_endpoints.py`` fails unless both modes time the same setup endpoints, each captured on the rising edge.
+It runs in ``make signoff``.
+With release 1.1's shift file (kept as ``tests/cases/tile_shift_port_held.sdc``) it fails:
 
 .. code-block:: text
 
-   signoff run signoff/polecat_tile.toml --only slack -v --out build/so_tile_before
-   signoff run signoff/polecat_mtp.toml --only slack -v --out build/so_top_before
-   signoff run signoff/polecat_tile.toml --only slack,sdc,exceptions,constrained -v --out build/so_tile_after
+   make shift-endpoints-tile SHIFT_SDC=tests/cases/tile_shift_port_held.sdc
+   endpoint check: 14035 endpoints in build/endpoints/polecat_tile_func.txt, 7044 in build/endpoints/polecat_tile_shift.txt
+   endpoint check: 6991 endpoints of build/endpoints/polecat_tile_func.txt are not timed in build/endpoints/polecat_tile_shift.txt, cand_crossing[10]$_SDFF_PP0_/SI first
+   endpoint check: FAIL
 
-Endpoints are the ``slack`` rows of ``timing/MODE/CORNER/sta.tsv``.
+   make shift-endpoints-tile
+   endpoint check: 14035 endpoints in build/endpoints/polecat_tile_func.txt, 14035 in build/endpoints/polecat_tile_shift.txt
+   endpoint check: PASS, the same endpoints, each captured on the rising edge
+
+The hand-off constraint check times each port figure in the flow's timer and in OpenSTA.
+With the old files 16 figures of the tile and 40 of the block were timed in one of the two only (``scan_in[2]`` setup slack at the tile, ``scan_out[14]`` at the block).
+With the new files none is, and the shift mode gives as many figures as the functional one.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run
-     - Mode
-     - Setup endpoints (SS)
-     - Hold endpoints (FF)
-     - Output endpoints
-     - Setup slack SS (ns)
-     - Hold slack FF (ns)
+     - Shift file
+     - Figures (func)
+     - Figures (shift)
+     - Timed in one timer only (shift)
    * - tile
-     - before
-     - func
-     - 13,951
-     - 13,951
-     - 83
-     - 0.0305
-     - 0.0140
+     - release 1.1
+     - 698
+     - 682
+     - 16
    * - tile
-     - before
-     - shift
-     - 13,951
-     - 13,951
-     - 83
-     - 3.7626
-     - 0.0140
-   * - tile
-     - after
-     - func
-     - 13,951
-     - 13,951
-     - 83
-     - 0.0305
-     - 0.0140
-   * - tile
-     - after
-     - shift
-     - 14,084
-     - 14,084
-     - 83
-     - 2.8975
-     - 0.0140
-   * - top
-     - before
-     - func
-     - 10,476
-     - 10,390
-     - 145
-     - 0.0654
-     - 0.0154
-   * - top
-     - before
-     - shift
-     - 10,795
-     - 10,389
-     - 145
-     - 5.5194
-     - 0.0154
-   * - top
-     - after
-     - func
-     - 10,476
-     - 10,390
-     - 145
-     - 0.0654
-     - 0.0154
-   * - top
-     - after
-     - shift
-     - 10,830
-     - 10,424
-     - 145
-     - 5.2073
-     - 0.0154
+     - release 1.2
+     - 698
+     - 698
+     - 0
+   * - block
+     - release 1.1
+     - 2,714
+     - 2,674
+     - 40
+   * - block
+     - release 1.2
+     - 2,714
+     - 2,714
+     - 0
 
-In the tile the functional constraints are unchanged, and so are their figures.
-After the change the tile's shift mode times the functional mode's 13,951 endpoints and the SE pins of its 133 clock gates, which ``scan_en`` now reaches.
-The tile's ``sdc``, ``exceptions`` and ``constrained`` checks pass on the new file (20, 3 and 19 items).
-The worst shift setup path is that enable, with ample margin:
+The hand-off model check passes at both levels with the new files, in shift mode within 3.3 ps at the tile pins in the top and 1.6 ps at the tile ports.
+
+Sign-off timing
+---------------
 
 .. code-block:: text
 
-   pass setup/shift/SS: 2.8975 ns (at least 0), scan_en to u_regs.g_curvature[2].u_curvature.u_gate.u_icg/SE
-   pass hold/shift/FF: 0.014005 ns (at least 0), seg_crossing[2] to seg_crossing_q[2]$_DFF_P_/D
+   signoff run signoff/polecat_tile.toml --only slack,sdc,exceptions,constrained -v --out build/so_tile_shift
+   signoff run signoff/polecat_mtp.toml --only slack,sdc,exceptions,constrained -v --out build/so_top_shift
 
-At the top, before the change, shift mode timed 319 setup endpoints more than functional mode and one hold endpoint fewer.
-The extra ones are D pins of registers with a synchronous reset in ``u_reg_port`` and ``u_top_regs`` and ``u_cand_merge.word_place``, and the missing hold endpoint is ``tile_rst_n$_DFF_P_/D``.
-Both follow from ``scan_mode`` at 1, which passes the reset pins round the synchronisers to these registers under the bounded reset paths of the shift constraints.
-This reading was not traced path by path.
-After the change the top's shift mode adds the SE pins of its 35 clock gates to both counts, and its worst shift setup path is ``scan_en`` to ``u_cand_merge.u_buffer_gate.u_icg/SE`` (5.2073 ns). The top's run is ``signoff run signoff/polecat_mtp.toml --only slack -v --out build/so_top_after``.
+Both runs passed every item; the ``exceptions`` check found a reason for each exception, the disabled arcs among them, and paths that each one matches.
+Endpoints are the ``slack`` rows of ``timing/MODE/CORNER/sta.tsv``.
+At the tile, shift mode times exactly the functional mode's 14,035 setup endpoints at SS and 14,035 hold endpoints at FF, pin for pin (13,952 registers' pins and 83 outputs), as it did with release 1.1's file.
+Shift setup at SS is +3.7576 ns and shift hold at FF +14.0 ps.
+
+At the top, sign-off times each tile by its timing model, so the top's counts hold the top's own registers.
+Shift mode has 10,795 setup rows at SS against the functional mode's 10,476, and 10,534 hold rows at FF against 10,535, the same counts as with release 1.1's file.
+By pin, the shift mode lacks two setup endpoints of the functional mode, ``_17593_/A`` and ``_18166_/A1``, which only ``rst_n`` and ``reg_rst_n`` reach under their ``set_max_delay`` bounds, and one hold endpoint, ``tile_rst_n$_DFF_P_/D``.
+It lists 402 endpoints twice, against 81 in functional mode, because ``scan_mode`` at 1 takes the resets round the synchronisers, so the D pins of registers with a synchronous reset get a bounded path from the reset port beside their clocked path.
+Shift setup at SS is +5.5197 ns and shift hold at FF +15.4 ps.
+
+Flat timing
+-----------
+
+The project's flat timing of both levels (``make flat-timing-top``) runs in the layout flow's timer, which clocked the gated registers on the rising edge with either file.
+Its figures are the same with release 1.1's shift file (the make signoff of a release run at ``4c98e98``, stopped after that step) and with the new one (this build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Registers on clk
+     - Setup slack
+     - Hold slack
+     - Failing endpoints
+   * - shift, SS
+     - 60,451
+     - +5,539.4 ps
+     - +36.5 ps
+     - 0
+   * - shift, FF
+     - 60,451
+     - +5,729.7 ps
+     - +15.0 ps
+     - 0
+   * - func, SS
+     - 60,451
+     - +22.7 ps
+     - +36.5 ps
+     - 0
+
+Earlier records said that the flat timing lost the gated registers in shift mode; it did not, and only OpenSTA and OpenROAD with the kit's Liberty did.
 
 Not checked
 -----------
 
-* The flat timing of both levels (``make flat-timing-top``) and the hand-off constraint check were not run with the trial files, and no plain OpenSTA session was run with them.
-* No shift path missed in any run here.
+* The endpoint check runs at the tile only. OpenSTA with the kit's Liberty was not run on the flat block in shift mode; at the block's ports the hand-off constraint check, which gives 2,714 figures in each mode, stands for it.
+* No shift path missed in any run here, so none was mended in the patch.
