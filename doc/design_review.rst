@@ -193,7 +193,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N18
      - Release 1.1's run stopped at its last step, and its integration tables were written afterwards by a mended script, so the release was not one whole run.
      - minor
-     - Release 1.2's run went from a fresh clone through every step, but its pictures' step failed on a Makefile rule that named the base folder before it was set. The rule was mended afterwards and the pictures drawn from the release build; the tables, masks and sign-off results are the run's own. Open: a whole run has not yet been shown.
+     - Release 1.2's run is whole: from a fresh clone at ``28ed433`` every step passed in order and every result comes from it. Two earlier runs of the release stopped, at ``e014b3a`` on the pictures' Makefile rule and at ``40f1c79`` on the table script, which did not read the new shift constraints; each was mended and the release run again from the start.
      - ``runs/release_1_2.rst``
    * - N19
      - The saturation flag keeps a set that meets a clear on one cycle, but the bench reads it only at the block's ports, where a set that wins cannot be told from a clear that lands one cycle later.

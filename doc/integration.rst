@@ -4,7 +4,7 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
-These notes describe release 1.2, commit ``e014b3a`` (``runs/release_1_2.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+These notes describe release 1.2, commit ``28ed433`` (``runs/release_1_2.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
 
 Changes from release 1.1
 ------------------------
@@ -15,6 +15,7 @@ Release 1.2 adds one register bit and changes metal and via layers alone.
 * The tile's base layers, cells, placement, pins, clock tree and outline are release 1.1's. The flag and its read are built from the tile's spare cells and joined by new wires on M2 to M6 (``runs/metal_patch.rst``).
 * The block's own layout is release 1.1's, byte for byte in its DEF. Only the tiles' copies inside the block GDS change.
 * The tile's LEF is unchanged. Its Liberty views, netlist and SPEF, and the block's Liberty views, netlist and SPEF, are written again from the patched layout.
+* The shift constraints of both levels hold the scan flip-flops' SE pins instead of ``scan_en``, and disable the clock gates' checks from CLK to SE, so that OpenSTA with the kit's Liberty times the registers behind the clock gates in shift mode (Constraints, below). The functional constraints are unchanged.
 
 The masks that change, from the comparison of release 1.1's and 1.2's GDS at both levels (``make masks``), are these, named by the kit's layer map:
 

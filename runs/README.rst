@@ -227,6 +227,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,190 (top's own cells, 60.4 of it spares)
+   * - ``release_1_2``
+     - ``28ed433``
+     - tile
+     - clean ``make`` (release 1.1 rebuilt and patched in metal), ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +30.5
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,869 (60.1 of it spares left unused)
+   * - ``release_1_2``
+     - ``28ed433``
+     - top
+     - clean ``make``, ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +65.7 (flat +22.7)
+     - 0
+     - +15.4 (flat +15.0)
+     - 0
+     - 0
+     - 4,190 (top's own cells, 60.4 of it spares)
 
 Records
 -------
@@ -247,6 +267,10 @@ Records
 * ``handoff_constraints.rst``: hand-off constraints that stand alone, and their check in plain OpenSTA against the project's constraints.
 * ``spare_cells.rst``: the spare groups of release 1.1, the trials at the top that moved the scan shares behind the tile chains, and the spare check seen to stop a stage.
 * ``release_1_1.rst``: release 1.1 from a clean checkout, the new base with spares and balanced chains, each target beside release 1.0's.
+* ``metal_patch.rst``: the saturation flag made in metal from the tile's spares on release 1.1's layout, with its taps, the spares used and left, and timing before and after.
+* ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile.
+* ``shift_timing.rst``: shift-mode timing behind the clock gates, the constraint fix and the endpoint check that fails on release 1.1's file.
+* ``release_1_2.rst``: release 1.2 from a clean checkout in one whole run, ``frozen`` on release 1.1's base, each target beside release 1.1's.
 * ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

@@ -1,13 +1,12 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``e014b3a``, as the release table ``releases.rst`` lists it.
+Release 1.2 is commit ``28ed433``, as the release table ``releases.rst`` lists it.
 It adds the saturation flag, bit 2 of ``TILE_STATUS`` (``doc/interface.rst``), by a change of the specification, and makes it in metal alone from the tile's spare cells on the layout of release 1.1 (``metal_patch.rst``).
+It also holds the scan flip-flops' SE pins in the shift constraints of both levels instead of ``scan_en``, so that OpenSTA with the kit's Liberty times every register in shift mode (``shift_timing.rst``).
 It was built in a fresh clone at that commit, with ``build/`` a link to an empty folder outside the checkout and HOME an empty folder, with every layout stage on four threads.
-The run started at 19:36 UTC on 2026-12-22 and ended at 21:15, every step in order from the clean clone.
-One step failed: the pictures' rule named the base folder through a variable that ``flow/base.mk`` sets only after the Makefile has read that rule.
-The rule was mended in the next commit and the pictures were drawn by it from the release build (``make images-tile images-top``, 18 s); no second clean run was made.
-Every other result below, the tables and drop maps included, comes from the run as it stood.
+The run started at 00:54 UTC on 2026-12-23 and ended at 02:32, every step in order from the clean clone, and no step failed.
+Every result below, the tables, pictures and drop maps included, comes from that run.
 
 .. code-block:: text
 
@@ -18,7 +17,24 @@ Every other result below, the tables and drop maps included, comes from the run 
    signoff run signoff/polecat_mtp.toml --release
    make images-tile images-top
    make masks
-   make integration-tables RUN="release 1.2, e014b3a"
+   make integration-tables RUN="release 1.2, 28ed433"
+
+Two earlier runs of this release stopped at a step and were not taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Step that failed
+     - Mended in
+   * - ``e014b3a``
+     - ``make images-tile images-top``: ``No rule to make target '/checked'``, since the pictures' rule named the base folder before ``flow/base.mk`` set it
+     - ``db4bbb3``
+   * - ``40f1c79``
+     - ``make integration-tables``: ``unread line 'set_disable_timing -from {CLK} -to {SE} [get_cells {u_cand_merge.g_tile[0].g_place[0].u_slot_gate.u_icg}]'``, since the table script did not yet read the new shift constraints
+     - ``28ed433``
+
+Every step before the failing one passed in both, with the verdicts below, and the run at ``40f1c79`` had the same layout, streams and sign-off figures as this one.
 
 Base
 ----
@@ -38,7 +54,7 @@ The tile's GDS and DEF and the block's DEF hash as release 1.1's (``flow/base.sh
    * - ``polecat_mtp/final.def``
      - ``d0ed9e66b50124b795121d27b635e707c9d42ad8a9b31dc66ae265aa1503b4be``
 
-The block's GDS of release 1.1 hashed ``27fddff6...`` where it was first rebuilt and ``137262c8...`` here, because release 1.1's block stream wrote the time of writing into its library and structure headers, while the tile's stream writes none.
+The block's GDS of release 1.1 hashed ``27fddff6...`` where it was first rebuilt, ``137262c8...`` in the run at ``e014b3a`` and ``a981b169...`` in this one, because release 1.1's block stream wrote the time of writing into its library and structure headers, while the tile's stream writes none.
 Streamed twice from the same DEF here, the two files differed in 1,620 bytes, all inside those time stamps.
 The build therefore compares the block's GDS with its time stamps set to zero (``scripts/gds_digest.py``, ``a68293cc...`` in ``flow/base.gds_digest``), and from this release on the block's stream writes no time stamps.
 
@@ -50,7 +66,7 @@ Verdicts
    make signoff (with --record):
    SIGNOFF PASS polecat_tile: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS polecat_mtp: 30 passed; not applicable: antenna, rebuilt, faults, record
-   sign-off steps passed: all signoff-tile signoff-top check-base reports-tile cells-top flat-timing-top ir-sum reset-check scan-check-final-tile scan-check-top
+   sign-off steps passed: all signoff-tile signoff-top check-base reports-tile cells-top flat-timing-top shift-endpoints-tile ir-sum reset-check scan-check-final-tile scan-check-top
 
    --release:
    SIGNOFF PASS polecat_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
@@ -60,11 +76,9 @@ Verdicts
 The tile's starts from release 1.1's routed DEF and keeps its ports, clock tree, placement, base layers, pins, pin order and outline (7 of 7 items).
 Its figures: 0 cells added, 0 removed, 0 resized, 0 moved, 137 nets rerouted.
 The top's starts from release 1.1's block netlist and keeps its ports, netlist, logic and clock tree (4 of 4 items).
-The command refused release 1.1's block DEF as the top's start ("frozen.start is the final layout itself"), because the block's DEF of this release is the same file byte for byte, so the top's layout kinds rest on that identity, which ``make`` and ``check-base`` compare.
+The command refuses release 1.1's block DEF as the top's start ("frozen.start is the final layout itself"), because the block's DEF of this release is the same file byte for byte, so the top's layout kinds rest on that identity, which ``make`` and ``check-base`` compare.
 Equivalence with the resynthesised RTL and the RTL check passed at both levels with the spares in the netlist.
-The top's bench runs, the new ``saturated`` test among them, passed on the RTL and on the top's synthesised and final netlists, in which sign-off simulates the tiles from their RTL.
-The tile's gate-level simulation ran the eleven tests that ``designs/polecat_tile.json`` listed, without ``saturated``, so in this run no gate-level test set the flag.
-The test was added to that list after the release, and ``signoff run signoff/polecat_tile.toml --only design,bench,gatesim --out build/so_gatesim_tile`` on the same patched layout (the DEF and GDS hash as the release build's) then gave ``PASS gatesim 24 of 24 items passed`` (twelve tests, each on the synthesised and the patched netlist, from three random starts and from all ones).
+The bench's ``saturated`` test passed on the RTL at both levels, and the tile's gate-level simulation ran it with the other eleven tests on the synthesised and the patched netlist (``gatesim`` 24 of 24 items passed: twelve tests, each on the synthesised and the patched netlist, from three random starts and from all ones).
 
 Steps
 -----
@@ -77,28 +91,28 @@ Steps
      - Time (s)
    * - ``make``: base rebuilt and checked, tile patched, views and GDS of both levels
      - passed; ``patch: 68 spares used, 137 nets rerouted, 0 router markers``
-     - 412
+     - 423
    * - ``make -j2 handoff``
      - passed, ``constraint check: passes`` at both levels, ``model check: passes, allowance 10.0 ps for an optimistic model``
-     - 641
+     - 713
    * - ``make signoff``
-     - passed
-     - 2,649
+     - passed, every step, the shift endpoint check with 14,035 of 14,035 endpoints
+     - 2,839
    * - ``--release``, tile
      - SIGNOFF PASS
-     - 748
+     - 721
    * - ``--release``, top
      - SIGNOFF PASS
-     - 1,428
+     - 1,086
    * - ``make images-tile images-top``
-     - failed at once: ``No rule to make target '/checked', needed by 'build/polecat_tile/reports/placed.png'``
-     - 0
+     - passed
+     - 16
    * - ``make masks``
      - passed, 10 layers differ at each level
-     - 83
+     - 79
    * - ``make integration-tables``
      - passed, 6 tables and both drop maps
-     - 10
+     - 9
 
 Spares and masks
 ----------------
@@ -162,11 +176,12 @@ Power rose by 0.04 mW at the block, the patch's gates and wires.
 The SLVT shares fell because the 68 spares now in use, all RVT, count as function cells.
 The mutant figures come from new random draws over the new RTL.
 
-The tile's shift mode in sign-off times the functional mode's 13,952 setup and hold endpoints at SS and FF, one more than release 1.1's, the flag's D pin (``shift_timing.rst``).
+The shift constraints changed no figure above.
+With them, OpenSTA with the kit's Liberty times the tile's 14,035 functional setup endpoints in shift mode, against 7,044 with release 1.1's file, and sign-off's shift mode times the functional mode's endpoints at the tile as before; shift setup at SS is +3.758 ns at the tile and +5.520 ns at the top, and shift hold at FF +14.0 and +15.4 ps (``shift_timing.rst``).
 
 Not run or not shown
 --------------------
 
-* CI ran at ``e014b3a`` in a separate fresh clone: 12 of 12 steps passed (903 s in the steps). CI places the current RTL through detailed placement and proves it against the RTL; it does not build the patched layout.
+* CI ran at ``28ed433`` in a separate fresh clone with an empty HOME: 14 of 14 steps passed (1,022 s). CI places the current RTL through detailed placement and proves it against the RTL; it does not build the patched layout.
 * The block's GDS hash of release 1.1 as first released (``27fddff6...``) could not be compared, for the reason given under Base.
-* A test of ``tile_regs`` alone for a set and a clear of the flag on one cycle was not written (``doc/design_review.rst``, N19).
+* The top's ``frozen`` check starts from release 1.1's netlist, not its layout, for the reason given under Verdicts.

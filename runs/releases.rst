@@ -24,7 +24,7 @@ Each release builds from its own commit with ``make``, as its record describes.
      - SIGNOFF PASS at both levels
      - new base: spare cell groups at both levels, balanced scan chains
    * - 1.2
-     - ``e014b3a``
+     - ``28ed433``
      - ``release_1_2.rst``
      - SIGNOFF PASS at both levels, ``frozen`` passed at both
      - release 1.1's base layers; the tile's status bit 2 in metal from its spares

@@ -7,7 +7,7 @@ polecat_mtp,cell_area_um2,4189.49
 polecat_mtp,core_area_um2,81245.2
 polecat_mtp,die_area_um2,128795
 polecat_mtp,excepted_endpoints,1064
-polecat_mtp,exceptions,18
+polecat_mtp,exceptions,19
 polecat_mtp,hold_slack_ns,0.015364
 polecat_mtp,max_delays_ns,10.926
 polecat_mtp,period_ns,0.926
@@ -24,7 +24,7 @@ polecat_tile,cell_area_um2,5868.95
 polecat_tile,core_area_um2,8536.12
 polecat_tile,die_area_um2,8948.56
 polecat_tile,excepted_endpoints,0
-polecat_tile,exceptions,2
+polecat_tile,exceptions,3
 polecat_tile,hold_slack_ns,0.014029
 polecat_tile,period_ns,0.926
 polecat_tile,power_mw,12.7741
