@@ -107,32 +107,55 @@ ci-checks:
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
 	echo "checks passed: $(CI_CHECKS)"
 
-# Shift mode in plain OpenSTA with the kit's Liberty must time the tile's
-# functional endpoints, each on the rising edge. SHIFT_SDC can name another
-# shift constraint file to be judged.
-.PHONY: shift-endpoints-tile
+# Shift mode in plain OpenSTA with the kit's Liberty must time each level's
+# functional endpoints, each on the rising edge. The top is timed with the
+# tiles' timing models. SHIFT_SDC and SHIFT_SDC_TOP can name other shift
+# constraint files to be judged.
+.PHONY: shift-endpoints-tile shift-endpoints-top
 ENDPOINTS := $(BUILD)/endpoints
 .PRECIOUS: $(ENDPOINTS)/stamps/%
 SHIFT_SDC := constraints/polecat_tile.shift.sdc
-endpoint_sdc_func := constraints/polecat_tile.func.sdc
-endpoint_sdc_shift = $(SHIFT_SDC)
+SHIFT_SDC_TOP := constraints/polecat_mtp.shift.sdc
+endpoint_sdc_polecat_tile_func := constraints/polecat_tile.func.sdc
+endpoint_sdc_polecat_tile_shift = $(SHIFT_SDC)
+endpoint_sdc_polecat_mtp_func := constraints/polecat_mtp.func.sdc constraints/polecat_mtp.drivers.sdc
+endpoint_sdc_polecat_mtp_shift = $(SHIFT_SDC_TOP) constraints/polecat_mtp.drivers.sdc
+
 shift-endpoints-tile: $(ENDPOINTS)/polecat_tile_func.txt $(ENDPOINTS)/polecat_tile_shift.txt scripts/compare_endpoints.py
 	python3 scripts/compare_endpoints.py $(word 1,$^) $(word 2,$^)
 
-$(ENDPOINTS)/stamps/polecat_tile_func: $(endpoint_sdc_func)
-$(ENDPOINTS)/stamps/polecat_tile_shift: $(endpoint_sdc_shift)
-$(ENDPOINTS)/stamps/polecat_tile_%: $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.lib \
-  scripts/shift_endpoints.tcl FORCE
-	$(stamp)
-$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_NETLIST := $(TILE)/views/polecat_tile.v
-$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_MODULE := polecat_tile
-$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_SPEF := $(TILE)/views/polecat_tile_ss.spef
-$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_SDC = $(endpoint_sdc_$*)
-$(ENDPOINTS)/polecat_tile_%.txt: export ENDPOINT_REPORT = $@
-$(ENDPOINTS)/polecat_tile_%.txt: $(ENDPOINTS)/stamps/polecat_tile_%
+# With scan_mode at 0 the reset synchronisers' bypass gates are closed, so in
+# functional mode the bounded paths from rst_n and reg_rst_n also end at these
+# two gate inputs, captured by no clock. In shift mode the paths go on through
+# the gates to the registers, which are endpoints of both modes. The names are
+# the routed netlist's, so a new netlist of the top needs its own list.
+SHIFT_ENDPOINTS_FUNC_ONLY_TOP := _17593_/A _18166_/A1
+shift-endpoints-top: $(ENDPOINTS)/polecat_mtp_func.txt $(ENDPOINTS)/polecat_mtp_shift.txt scripts/compare_endpoints.py
+	python3 scripts/compare_endpoints.py $(addprefix --reference-only ,$(SHIFT_ENDPOINTS_FUNC_ONLY_TOP)) \
+	  $(word 1,$^) $(word 2,$^)
+
+# $(call endpoint_rules,level,netlist,parasitics,timing models,inputs of the stamp)
+define endpoint_rules
+$(ENDPOINTS)/stamps/$(1)_func: $(endpoint_sdc_$(1)_func)
+$(ENDPOINTS)/stamps/$(1)_shift: $(endpoint_sdc_$(1)_shift)
+$(ENDPOINTS)/stamps/$(1)_%: $(5) scripts/shift_endpoints.tcl FORCE
+	$$(stamp)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_LIBS := $(LIB_FILES) $(4)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_NETLIST := $(2)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_MODULE := $(1)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_SPEF := $(3)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_SDC = $$(endpoint_sdc_$(1)_$$*)
+$(ENDPOINTS)/$(1)_%.txt: export ENDPOINT_REPORT = $$@
+$(ENDPOINTS)/$(1)_%.txt: $(ENDPOINTS)/stamps/$(1)_%
 	@mkdir -p $(ENDPOINTS)/logs
-	sta -no_splash -exit scripts/shift_endpoints.tcl > $(ENDPOINTS)/logs/polecat_tile_$*.log 2>&1 \
-	  || { tail -20 $(ENDPOINTS)/logs/polecat_tile_$*.log; exit 1; }
+	sta -no_splash -exit scripts/shift_endpoints.tcl > $(ENDPOINTS)/logs/$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(ENDPOINTS)/logs/$(1)_$$*.log; exit 1; }
+endef
+
+$(eval $(call endpoint_rules,polecat_tile,$(TILE)/views/polecat_tile.v,$(TILE)/views/polecat_tile_ss.spef,,\
+  $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.lib))
+$(eval $(call endpoint_rules,polecat_mtp,$(TOP)/views/polecat_mtp.v,$(TOP)/views/polecat_mtp.spef,\
+  $(TILE)/views/polecat_tile_ss.lib,$(TOP_VIEWS) $(TILE)/views/polecat_tile_ss.lib))
 
 # sum of the two levels' drops per rail, from the sign-off reports
 ir-sum:
@@ -142,7 +165,7 @@ ir-sum:
 # figures recorded, then the project's own checks. Each step runs whatever
 # the others gave, and its time is printed.
 SIGNOFF_STEPS := all signoff-tile signoff-top check-base reports-tile cells-top flat-timing-top \
-  shift-endpoints-tile ir-sum reset-check scan-check-final-tile scan-check-top
+  shift-endpoints-tile shift-endpoints-top ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -200,3 +200,8 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - minor
      - None in the design. The bench sweeps a clear across a set one cycle at a time and sees a single change from clear to set. The unit test of ``tile_regs`` alone drives a set and a clear on one cycle, from a clear flag and from a set one, and reads the flag set; it fails on a copy of the module in which the clear wins.
      - bench ``saturated`` (sweep); ``tb/unit/tile_regs_unit_tb.sv`` and its mutant (``make unit-tile-regs``, ``make unit-tile-regs-mutant``); the equivalence and RTL checks of sign-off, which compare the patched flag with the RTL register
+   * - N20
+     - The shift endpoint check runs at the tile only, though the top's shift constraints changed too.
+     - minor
+     - The check also runs at the top, which plain OpenSTA times with the tiles' timing models. Shift mode times 10,542 of the functional mode's 10,544 endpoints, each on the rising edge, against 7,043 with release 1.1's file. The other two are inputs of the reset synchronisers' bypass gates, where the bounded reset paths end only while ``scan_mode`` is 0. They are listed by name, and the check fails if the list no longer matches.
+     - ``make shift-endpoints-top`` (fails on ``tests/cases/top_shift_port_held.sdc``); ``runs/shift_timing.rst``

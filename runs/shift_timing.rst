@@ -84,6 +84,82 @@ With the new files none is, and the shift mode gives as many figures as the func
 
 The hand-off model check passes at both levels with the new files, in shift mode within 3.3 ps at the tile pins in the top and 1.6 ps at the tile ports.
 
+Plain OpenSTA at the top
+------------------------
+
+``make shift-endpoints-top`` times the top's routed netlist and SPEF in OpenSTA with the kit's Liberty and the tile's SS timing model (``polecat_tile_ss.lib``) for the eight tiles.
+One session reads ``polecat_mtp.func.sdc`` and the other ``polecat_mtp.shift.sdc``, each followed by ``polecat_mtp.drivers.sdc``, and ``SHIFT_SDC_TOP`` names another shift file.
+The same script and comparison serve both levels.
+The check runs in ``make signoff`` after the tile's, and its two sessions took 40 s on release 1.2's build.
+
+An endpoint is a pin at which a setup path ends: a D or SI pin of one of the top's flip-flops, the ENA pin of a clock gate, the RESETN pin of a reset synchroniser, a tile input with a setup arc in the timing model (91 of each tile's pins) or an output port.
+A pin can end a path in each of several path groups (its clock's, a crossing's bound, a reset's bound), and it is counted once.
+The session stops if any cell but the pinless tap cells has no timing model, because a tile linked as an empty box would drop its pins from both modes alike.
+
+Two endpoints differ between the modes by design.
+With ``scan_mode`` at 0 the reset synchronisers' bypass gates are closed, so in functional mode the bounded paths from ``rst_n`` and ``reg_rst_n`` also end at two gate inputs, ``_17593_/A`` and ``_18166_/A1``, which no clock captures.
+In shift mode those paths pass the gates and go on to the registers, which are endpoints of both modes.
+``checks.mk`` lists the two pins (``SHIFT_ENDPOINTS_FUNC_ONLY_TOP``), and the check fails if either is missing from the functional report or is timed in shift mode, so a new netlist of the top needs its own list.
+Any other endpoint that no clock captures fails the check, in either mode.
+``tile_rst_n$_DFF_P_/D`` is an endpoint of both modes, though in shift mode only the bounded path from ``rst_n`` through the bypass reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Functional
+     - Shift, release 1.2
+     - Shift, release 1.1
+   * - flip-flops' D
+     - 4,780
+     - 4,780
+     - 3,084
+   * - flip-flops' SI
+     - 4,850
+     - 4,850
+     - 3,057
+   * - clock gates' ENA
+     - 35
+     - 35
+     - 35
+   * - synchronisers' RESETN
+     - 4
+     - 4
+     - 4
+   * - tile inputs
+     - 728
+     - 728
+     - 728
+   * - output ports
+     - 145
+     - 145
+     - 135
+   * - bypass gate inputs
+     - 2
+     - 0
+     - 0
+   * - total
+     - 10,544
+     - 10,542
+     - 7,043
+
+With release 1.1's shift file (kept as ``tests/cases/top_shift_port_held.sdc``) the registers behind the top's clock gates lose their clock, and the check fails.
+Ten ``scan_out`` ports are among the endpoints lost, and 18 D pins of ``u_top_regs`` are reached by the bounded reset paths alone, which no clock captures:
+
+.. code-block:: text
+
+   make shift-endpoints-top SHIFT_SDC_TOP=tests/cases/top_shift_port_held.sdc
+   endpoint check: 10544 endpoints in build/endpoints/polecat_mtp_func.txt, 7043 in build/endpoints/polecat_mtp_shift.txt
+   endpoint check: 3499 endpoints of build/endpoints/polecat_mtp_func.txt are not timed in build/endpoints/polecat_mtp_shift.txt, scan_out[14] first
+   endpoint check: 18 endpoints of build/endpoints/polecat_mtp_shift.txt are captured by no clock, u_top_regs.chip_number[0]$_SDFF_PP0_/D first
+   endpoint check: FAIL
+
+   make shift-endpoints-top
+   endpoint check: 10544 endpoints in build/endpoints/polecat_mtp_func.txt, 10542 in build/endpoints/polecat_mtp_shift.txt
+   endpoint check: PASS, the same endpoints but the 2 listed, each captured on the rising edge
+
+The tile's check lists the same endpoints as before the change, 14,035 in each mode.
+
 Sign-off timing
 ---------------
 
@@ -138,5 +214,6 @@ Earlier records said that the flat timing lost the gated registers in shift mode
 Not checked
 -----------
 
-* The endpoint check runs at the tile only. OpenSTA with the kit's Liberty was not run on the flat block in shift mode; at the block's ports the hand-off constraint check, which gives 2,714 figures in each mode, stands for it.
+* The top's endpoint check sees each tile through its timing model, which is written from the functional constraints. OpenSTA with the kit's Liberty was not run on the flat block in shift mode; the tile's own check and the hand-off model check, which compares the models with the tile's netlist in shift mode, stand for it.
+* Both endpoint checks compare setup endpoints at SS. Hold endpoints in OpenSTA were not compared.
 * No shift path missed in any run here, so none was mended in the patch.

@@ -35,12 +35,18 @@ def read_endpoints(path):
     return endpoints
 
 
-def compare(reference_path, mode_path):
+def compare(reference_path, mode_path, reference_only=()):
     reference = read_endpoints(reference_path)
     mode = read_endpoints(mode_path)
     problems = []
 
-    missing = sorted(set(reference) - set(mode))
+    for pin in reference_only:
+        if pin not in reference:
+            problems.append("%s is listed as an endpoint of %s alone, which has no such endpoint" % (pin, reference_path))
+        elif pin in mode:
+            problems.append("%s is listed as an endpoint of %s alone, and %s times it too" % (pin, reference_path, mode_path))
+
+    missing = sorted(set(reference) - set(mode) - set(reference_only))
     extra = sorted(set(mode) - set(reference))
     if missing:
         problems.append("%d endpoints of %s are not timed in %s, %s first" % (len(missing), reference_path, mode_path, missing[0]))
@@ -50,6 +56,9 @@ def compare(reference_path, mode_path):
         falling = sorted(pin for pin, edge in endpoints.items() if edge == "fall")
         if falling:
             problems.append("%d endpoints of %s are captured on the falling edge, %s first" % (len(falling), name, falling[0]))
+        unclocked = sorted(pin for pin, edge in endpoints.items() if edge == "none" and pin not in reference_only)
+        if unclocked:
+            problems.append("%d endpoints of %s are captured by no clock, %s first" % (len(unclocked), name, unclocked[0]))
 
     summary = "%d endpoints in %s, %d in %s" % (len(reference), reference_path, len(mode), mode_path)
     return summary, problems
@@ -59,9 +68,11 @@ def main():
     parser = argparse.ArgumentParser(description="compare the setup endpoints of two modes")
     parser.add_argument("reference")
     parser.add_argument("mode")
+    parser.add_argument("--reference-only", action="append", default=[], metavar="PIN",
+                        help="an endpoint that the reference mode alone has by design")
     arguments = parser.parse_args()
     try:
-        summary, problems = compare(arguments.reference, arguments.mode)
+        summary, problems = compare(arguments.reference, arguments.mode, arguments.reference_only)
     except CheckError as error:
         print("endpoint check: FAIL, %s" % error)
         return 1
@@ -71,7 +82,11 @@ def main():
     if problems:
         print("endpoint check: FAIL")
         return 1
-    print("endpoint check: PASS, the same endpoints, each captured on the rising edge")
+    if arguments.reference_only:
+        print("endpoint check: PASS, the same endpoints but the %d listed, each captured on the rising edge"
+              % len(arguments.reference_only))
+    else:
+        print("endpoint check: PASS, the same endpoints, each captured on the rising edge")
     return 0
 
 

@@ -47,6 +47,42 @@ def test_extra_endpoint_fails(tmp_path):
     assert len(problems) == 1 and "u_gate/SE first" in problems[0]
 
 
+def test_unclocked_capture_fails(tmp_path):
+    reference = report(tmp_path / "func.txt", FUNCTIONAL)
+    mode = report(tmp_path / "shift.txt", [("u_a/D", "none")] + FUNCTIONAL[1:])
+    _, problems = compare_endpoints.compare(reference, mode)
+    assert len(problems) == 1 and "captured by no clock, u_a/D" in problems[0]
+
+
+BYPASS = FUNCTIONAL + [("u_bypass/A", "none")]
+
+
+def test_listed_reference_only_passes(tmp_path):
+    reference = report(tmp_path / "func.txt", BYPASS)
+    mode = report(tmp_path / "shift.txt", FUNCTIONAL)
+    _, problems = compare_endpoints.compare(reference, mode, ["u_bypass/A"])
+    assert problems == []
+
+
+def test_unlisted_reference_only_fails(tmp_path):
+    reference = report(tmp_path / "func.txt", BYPASS)
+    mode = report(tmp_path / "shift.txt", FUNCTIONAL)
+    _, problems = compare_endpoints.compare(reference, mode)
+    assert len(problems) == 2
+    assert "u_bypass/A first" in problems[0] and "captured by no clock, u_bypass/A" in problems[1]
+
+
+@pytest.mark.parametrize("reference_rows, mode_rows, message", [
+    (FUNCTIONAL, FUNCTIONAL, "which has no such endpoint"),
+    (BYPASS, BYPASS, "times it too"),
+])
+def test_stale_listing_fails(tmp_path, reference_rows, mode_rows, message):
+    reference = report(tmp_path / "func.txt", reference_rows)
+    mode = report(tmp_path / "shift.txt", mode_rows)
+    _, problems = compare_endpoints.compare(reference, mode, ["u_bypass/A"])
+    assert len(problems) == 1 and problems[0].startswith("u_bypass/A is listed") and message in problems[0]
+
+
 @pytest.mark.parametrize("rows, total, message", [
     (FUNCTIONAL, False, "ended early"),
     (FUNCTIONAL, 4, "counts 4 endpoints and lists 3"),
