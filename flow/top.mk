@@ -13,7 +13,7 @@ $(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
 .PHONY: floorplan-top scan-top power-grid-top spares-top global-place-top stitch-top place-top timing-top \
   bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top eco-top final-top gds-top \
-  views-top cells-top flat-timing-top images-top signoff-quick-top signoff-top
+  views-top cells-top top-split flat-timing-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
@@ -83,6 +83,24 @@ $(TOP)/reports/cells.txt: export CHECK_REPORT := $(TOP)/reports/cells.txt
 $(TOP)/reports/cells.txt: export BLOCK_CELL_REPORT := $(TILE)/reports/cells.txt
 $(TOP)/reports/cells.txt: $(TOP)/stamps/cells
 	$(call layout,polecat_mtp,scripts/cell_report.tcl,$(TOP)/logs/cell_report.log)
+
+# Added cells of the top by cause, from the stage each first appears in, and
+# the top's own power by class with TOP_POWER_TSV, sign-off's power table of
+# every instance. TOP_SPLIT_DB_DIR can name another build's stage databases,
+# such as $(BASE_TOP), which make cannot see, so the split runs every time.
+TOP_SPLIT_DB_DIR ?= $(TOP)
+TOP_POWER_TSV ?=
+TOP_STAGES := floorplan scan power_grid spares global_place scan_stitch placed clock_tree post_cts global_route \
+  route eco final
+top-split: $(TOP)/reports/top_split.txt
+	@cat $<
+$(TOP)/reports/top_split.txt: export SPLIT_DBS := $(foreach stage,$(TOP_STAGES),$(TOP_SPLIT_DB_DIR)/$(stage).odb)
+$(TOP)/reports/top_split.txt: export SPLIT_CELLS := $(TOP)/reports/top_split_cells.txt
+$(TOP)/reports/top_split.txt: $(TOP)/final.odb scripts/top_cell_split.tcl scripts/top_split.py $(TOP_POWER_TSV) FORCE
+	rm -f $@ $(TOP)/reports/top_split_cells.txt
+	$(call layout,polecat_mtp,scripts/top_cell_split.tcl,$(TOP)/logs/top_split.log)
+	python3 scripts/top_split.py $(TOP)/reports/top_split_cells.txt $(TOP_SPLIT_DB_DIR)/synth/reports/synth_summary.txt \
+	  $(if $(TOP_POWER_TSV),--power $(TOP_POWER_TSV)) > $@
 
 # Bump feed points of the base's power grid, copied with the top's layout
 # and checked against signoff/polecat_mtp.sources.toml
