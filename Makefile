@@ -48,9 +48,10 @@ RTL := $(sort $(wildcard rtl/*.sv))
   clock-tree-tile post-cts-tile global-route-tile route-tile eco-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
 
-# Both levels to GDS with every hand-off view. The layout is release 1.1's,
-# rebuilt by its own commit, with the tile's status bit patched in metal.
-all: base synth-tile gds-tile views-tile reports-tile check-base synth-top gds-top views-top
+# Both levels to GDS with every hand-off view. The tile's layout is release
+# 1.1's, rebuilt by its own commit, with its status bit patched in metal, and
+# the top is placed and routed anew on that tile's views.
+all: base synth-tile gds-tile views-tile reports-tile check-base synth-top gds-top views-top check-top $(BUILD)/polecat_mtp/base.v
 
 # tile
 TILE := $(BUILD)/polecat_tile

@@ -35,22 +35,17 @@ $(BASE)/checked: $(BUILD)/stamps/base
 
 $(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt \
   $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TILE)/final.gds \
-  $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/final.gds $(BASE_TOP)/bump_sources.toml \
-  $(BASE_TOP)/views/polecat_mtp.v $(BASE_TOP)/reports/scan_chains.txt $(BASE_TOP)/reports/check_floorplan.txt: \
+  $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/views/polecat_mtp.v $(BASE_TOP)/reports/scan_chains.txt: \
   $(BASE)/checked
 	@test -s $@
 
-# The patch leaves every cell where it stands, so the floorplan checks of the
-# base, made by its own flow on its placed databases, hold for the release.
-check-base: $(BASE_TILE)/reports/check_floorplan.txt $(BASE_TOP)/reports/check_floorplan.txt $(TOP)/final.odb
-	cmp $(TOP)/final.def $(BASE_TOP)/final.def \
-	  || { echo "check-base: the top's layout is no longer release 1.1's"; exit 1; }
+# The patch leaves every cell where it stands, so the tile's floorplan check
+# of the base, made by its own flow on its placed database, holds for the
+# release.
+check-base: $(BASE_TILE)/reports/check_floorplan.txt
 	@tail -1 $(BASE_TILE)/reports/check_floorplan.txt
 	@grep -qx "check_floorplan: all checks passed" $(BASE_TILE)/reports/check_floorplan.txt \
 	  || { echo "check-base: the tile's floorplan check did not pass"; exit 1; }
-	@grep -h "checks, .* failed" $(BASE_TOP)/reports/check_floorplan.txt | tail -1
-	@grep -q "^[0-9]* checks, 0 failed" $(BASE_TOP)/reports/check_floorplan.txt \
-	  || { echo "check-base: the top's floorplan check did not pass"; exit 1; }
 
 # the base's routed tile and its stitching report, for the patch
 $(TILE)/stamps/base: $(BASE_TILE)/final.odb $(BASE_TILE)/final.def $(BASE_TILE)/reports/scan_chains.txt FORCE
@@ -62,17 +57,18 @@ $(TILE)/base.odb: $(TILE)/stamps/base
 	cp $(BASE_TILE)/final.gds $(TILE)/base.gds
 	cp $(BASE_TILE)/reports/scan_chains.txt $(TILE)/reports/scan_chains.txt
 
-# the top's own layout is the base's, unchanged
-$(TOP)/stamps/base: $(BASE_TOP)/final.odb $(BASE_TOP)/final.def $(BASE_TOP)/views/polecat_mtp.v \
-  $(BASE_TOP)/bump_sources.toml $(BASE_TOP)/reports/scan_chains.txt FORCE
+# Release 1.2's top, which is the base's: its netlist is where the top's
+# frozen check starts, and its stream, made again with the tile of this
+# release, is what the block's masks are compared with.
+$(TOP)/stamps/release_1_2: $(BASE_TOP)/views/polecat_mtp.v $(BASE_TOP)/final.def $(TILE)/final.gds \
+  flow/top_stream_gds.py $(TOP_TILE_LEF) FORCE
 	$(stamp)
-$(TOP)/final.odb: $(TOP)/stamps/base
-	@mkdir -p $(TOP)/reports $(TOP)/logs
-	cp $(BASE_TOP)/final.odb $@
-	cp $(BASE_TOP)/final.def $(TOP)/final.def
-	cp $(BASE_TOP)/views/polecat_mtp.v $(TOP)/base.v
-	cp $(BASE_TOP)/final.gds $(TOP)/base.gds
-	cp $(BASE_TOP)/reports/scan_chains.txt $(TOP)/reports/scan_chains.txt
-	cp $(BASE_TOP)/bump_sources.toml $(TOP)/bump_sources.toml
-	cmp $(TOP)/bump_sources.toml signoff/polecat_mtp.sources.toml \
-	  || { echo "base: the base's bump feed points differ from signoff/polecat_mtp.sources.toml"; exit 1; }
+$(TOP)/base.v: $(TOP)/stamps/release_1_2
+	@mkdir -p $(TOP)/logs
+	cp $(BASE_TOP)/views/polecat_mtp.v $@
+$(TOP)/release_1_2.gds: $(TOP)/stamps/release_1_2
+	@mkdir -p $(TOP)/logs
+	klayout -zz -r flow/top_stream_gds.py -rd top=polecat_mtp -rd def_file=$(BASE_TOP)/final.def \
+	  -rd block=polecat_tile -rd block_gds=$(TILE)/final.gds -rd block_lef=$(TOP_TILE_LEF) \
+	  -rd out_file=$@ > $(TOP)/logs/stream_release_1_2.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/stream_release_1_2.log; exit 1; }

@@ -56,13 +56,29 @@ $(TOP)/stamps/global_place: $(TOP)/spares.odb flow/top_global_place.tcl $(TOP_LA
 $(TOP)/global_place.odb: $(TOP)/stamps/global_place
 	$(call layout,polecat_mtp,flow/top_global_place.tcl,$(TOP)/logs/global_place.log)
 
-# the tile's chain lengths set the share of the top's flip-flops ahead of each
-$(TILE)/reports/scan_chains.txt: $(TILE)/scan_stitch.odb
+# the released tile's chain lengths set the share of the top's flip-flops
+# ahead of each
+$(TILE)/reports/scan_chains.txt: $(TILE)/base.odb
 	@test -s $@
+# Release 1.2's chains, traced in its routed top, which the stitch keeps so
+# that the block's scan patterns stay valid
+SCAN_ORDER := $(TOP)/reports/release_1_2_scan_order.txt
+$(TOP)/stamps/scan_order: $(BASE_TOP)/final.odb $(BASE_TOP)/reports/scan_chains.txt \
+  $(TILE)/netlist/final_scan_chains.txt scripts/scan_chains.tcl FORCE
+	$(stamp)
+$(SCAN_ORDER): private export CHECK_DB := $(BASE_TOP)/final.odb
+$(SCAN_ORDER): private export CHECK_REPORT := $(TOP)/reports/release_1_2_scan_chains.txt
+$(SCAN_ORDER): private export TILE_CHAIN_REPORT := $(TILE)/netlist/final_scan_chains.txt
+$(SCAN_ORDER): private export STITCH_REPORT := $(BASE_TOP)/reports/scan_chains.txt
+$(SCAN_ORDER): private export SCAN_ORDER_REPORT := $(SCAN_ORDER)
+$(SCAN_ORDER): $(TOP)/stamps/scan_order
+	$(call layout,polecat_mtp,scripts/scan_chains.tcl,$(TOP)/logs/release_1_2_scan_order.log)
+
 $(TOP)/stamps/scan_stitch: $(TOP)/global_place.odb flow/top_scan_stitch.tcl $(TILE)/reports/scan_chains.txt \
-  $(TOP_LAYOUT) FORCE
+  $(SCAN_ORDER) $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/scan_stitch.odb: export TILE_SCAN_REPORT := $(TILE)/reports/scan_chains.txt
+$(TOP)/scan_stitch.odb: private export SCAN_ORDER_REFERENCE := $(SCAN_ORDER)
 $(TOP)/scan_stitch.odb: $(TOP)/stamps/scan_stitch
 	$(call layout,polecat_mtp,flow/top_scan_stitch.tcl,$(TOP)/logs/scan_stitch.log)
 	@cat $(TOP)/reports/scan_chains.txt
@@ -102,10 +118,15 @@ $(TOP)/reports/top_split.txt: $(TOP)/final.odb scripts/top_cell_split.tcl script
 	python3 scripts/top_split.py $(TOP)/reports/top_split_cells.txt $(TOP_SPLIT_DB_DIR)/synth/reports/synth_summary.txt \
 	  $(if $(TOP_POWER_TSV),--power $(TOP_POWER_TSV)) > $@
 
-# Bump feed points of the base's power grid, copied with the top's layout
-# and checked against signoff/polecat_mtp.sources.toml
-$(TOP)/bump_sources.toml: $(TOP)/final.odb
-	@test -s $@
+# Bump feed points of the power grid, which must be those that sign-off
+# reads from signoff/polecat_mtp.sources.toml
+$(TOP)/stamps/bump_sources: $(TOP)/power_grid.odb scripts/bump_sources.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/bump_sources.toml: $(TOP)/stamps/bump_sources
+	$(call layout,polecat_mtp,scripts/bump_sources.tcl,$(TOP)/logs/bump_sources.log)
+	@tail -1 $(TOP)/logs/bump_sources.log
+	cmp $@ signoff/polecat_mtp.sources.toml \
+	  || { echo "bump sources: the power grid's feed points differ from signoff/polecat_mtp.sources.toml"; exit 1; }
 
 $(TOP)/stamps/check: $(TOP)/placed.odb scripts/check_top_floorplan.tcl $(TOP_LAYOUT) FORCE
 	$(stamp)
@@ -155,8 +176,10 @@ $(TOP)/eco.odb: $(TOP)/stamps/eco
 	$(call layout,polecat_mtp,flow/top_eco.tcl,$(TOP)/logs/eco.log)
 	@grep -h "^eco" $(TOP)/logs/eco.log
 
-# The routed top of this release is the base's (flow/base.mk). The fill
-# stage, flow/top_finish.tcl, wrote it there.
+$(TOP)/stamps/finish: $(TOP)/eco.odb flow/top_finish.tcl $(TOP_LAYOUT) FORCE
+	$(stamp)
+$(TOP)/final.odb: $(TOP)/stamps/finish
+	$(call layout,polecat_mtp,flow/top_finish.tcl,$(TOP)/logs/finish.log)
 
 # GDS from the final DEF, each cell an instance of the kit's layout and each
 # tile an instance of the tile's own GDS
@@ -223,13 +246,13 @@ $(TOP)/reports/flat_%.txt: $(TOP)/stamps/flat_%
 
 # pictures of the placed and the routed top, drawn by openroad from the DEF
 images-top: $(TOP)/reports/placed.png $(TOP)/reports/routed.png
-$(TOP)/reports/placed.png: export IMAGE_DEF := $(BASE_TOP)/placed.def
+$(TOP)/reports/placed.png: export IMAGE_DEF := $(TOP)/placed.def
 $(TOP)/reports/placed.png: export IMAGE_WIRES := false
 $(TOP)/reports/routed.png: export IMAGE_DEF := $(TOP)/final.def
 $(TOP)/reports/routed.png: export IMAGE_WIRES := true
 $(TOP)/reports/%.png: export IMAGE_PNG = $@
 $(TOP)/reports/%.png: export CELL_LEFS := $(CELL_LEFS) $(TOP_TILE_LEF)
-$(TOP)/reports/placed.png: $(BASE)/checked scripts/layout_image.tcl
+$(TOP)/reports/placed.png: $(TOP)/placed.odb scripts/layout_image.tcl
 $(TOP)/reports/routed.png: $(TOP)/final.odb scripts/layout_image.tcl
 $(TOP)/reports/%.png:
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_image.tcl \

@@ -7,11 +7,12 @@ synth = "build/polecat_mtp/synth/polecat_mtp.v"
 def = "build/polecat_mtp/final.def"
 gds = "build/polecat_mtp/final.gds"
 
-# The top's own layout is release 1.1's, and only the tiles' metal changed.
+# The top is placed and routed anew on release 1.2's tiles, from the same
+# netlist of synthesis, so its ports and logic stay release 1.2's.
 [frozen]
 start = "build/polecat_mtp/base.v"
-keep = ["ports", "netlist", "logic", "clock_tree"]
-reason = "release 1.2 changes the tiles in metal alone and leaves the top as it was; the top's DEF is byte for byte release 1.1's, which the build checks, and the command takes no start equal to the final layout"
+keep = ["ports", "logic"]
+reason = "release 1.3 places and routes the top anew for power and area, on the tiles of release 1.2 and the same RTL; the layout, the clock tree and the buffering change, while the ports and the logic must not"
 
 [[mode]]
 name = "func"
