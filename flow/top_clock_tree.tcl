@@ -33,6 +33,32 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
+# The tree step ties constant pins anew, and the tie cells that placement
+# gave them are left without a load.
+set unloaded 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]] || [odb::dbStringProperty_find $inst spare] ne "NULL"} {
+    continue
+  }
+  set loads 0
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+      incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+    }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    incr unloaded
+  }
+}
+puts "clock tree: $unloaded tie cells without a load removed"
+source [file join [file dirname [info script]] top_leaf_follow.tcl]
+
 # H-tree in the strip: a root level with the rows' middle, one buffer for
 # each half of the rows, and a leaf buffer at each row's pin height that
 # drives the row's two pins.
@@ -90,15 +116,26 @@ foreach y $rows {
 }
 set root [lindex $trunk 0]
 
+# The trunk's own delay stages stand ahead of its root whatever the column
+# needs, so that the tile pins are reached at a time fixed by the trunk. The
+# column's tree then always ends earlier and takes the delay to match.
+set trunk_delays {}
+for {set stage 0} {$stage < $clock_trunk_delays} {incr stage} {
+  set before [expr {$stage ? [lindex $trunk_delays end] : $root}]
+  lappend trunk_delays [trunk_buffer $clock_delay_buffer [get_pins [$before getName]/A] \
+    [um [[$before getBBox] yMin]] tile_clock_delay_$stage]
+}
+lappend trunk {*}$trunk_delays
+
 detailed_placement
 foreach inst $trunk {
   $inst setPlacementStatus FIRM
 }
 estimate_parasitics -placement
 
-# Arrivals at SS. A tile's registers take the insertion that its Liberty
-# gives at the slew on its pin, and the column's registers are matched to
-# them on the mean.
+# Arrivals at SS. A tile's registers end by the insertion that its Liberty
+# gives at the slew on its pin, and the column's latest register is matched
+# to the tiles' latest.
 proc tile_arrivals {} {
   set arrivals {}
   foreach iterm $::tile_pins {
@@ -141,41 +178,59 @@ proc mean {values} {
 }
 proc balance {} {
   set tiles [tile_arrivals]
-  set pin_arrival [mean [lmap entry $tiles {lindex $entry 0}]]
+  set pin_arrival [tcl::mathfunc::max {*}[lmap entry $tiles {lindex $entry 0}]]
   set pin_slew [mean [lmap entry $tiles {lindex $entry 1}]]
-  set tile_registers [expr {$pin_arrival + [liberty_insertion $::tile_lib $pin_slew]}]
-  return [expr {[mean [column_arrivals]] - $tile_registers}]
+  set tile_latest [expr {$pin_arrival + [liberty_insertion $::tile_lib $pin_slew]}]
+  return [expr {[tcl::mathfunc::max {*}[column_arrivals]] - $tile_latest}]
 }
 
-# Delay buffers go ahead of the H-tree while the column's registers are
-# later than the tiles', or ahead of the column's tree while they are
-# earlier, as long as each brings the two closer.
+# delay buffers ahead of the column's tree, as long as each brings it nearer
 set column_root {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ni [concat $root $trunk_delays]} {
     lappend column_root [$iterm getInst]
   }
 }
 if {[llength $column_root] != 1} {
-  error "the $clock_port net drives [llength $column_root] cells beside the H-tree, not the root of the column's tree"
+  error "the $clock_port net drives [llength $column_root] cells beside the trunk, not the root of the column's tree"
 }
 set column_root [lindex $column_root 0]
-set delays {}
 set offset [balance]
-while {[llength $delays] < 40} {
-  set before [expr {$offset > 0 ? $root : $column_root}]
+if {$offset > $clock_column_late_limit} {
+  error [format "the column's tree ends %.1f ps after the tiles' registers, over %.1f ps: the trunk needs another delay stage" \
+    $offset $clock_column_late_limit]
+}
+set delays {}
+while {$offset < 0 && [llength $delays] < 40} {
+  set before [expr {[llength $delays] ? [lindex $delays end] : $column_root}]
   set y [um [[$before getBBox] yMin]]
-  set delay [trunk_buffer $clock_delay_buffer [get_pins [$before getName]/A] $y clock_delay_[llength $delays]]
+  set width [um [[[ord::get_db] findMaster $clock_delay_buffer] getWidth]]
+  set x [um [[$before getBBox] xMin]]
+  set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$before getName]/A] \
+    -location [list $x $y] -buffer_name column_clock_delay_[llength $delays] -net_name column_clock_delay_[llength $delays]_net]
+  set delay [$block findInst [get_full_name $delay]]
   detailed_placement
+
+  # the delay cell that comes nearest
+  set next {}
+  foreach cell $clock_delay_cells {
+    $delay swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set trial [balance]
+    if {$next eq "" || abs($trial) < abs($next)} {
+      set next $trial
+      set best $cell
+    }
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  set next [balance]
   if {abs($next) < abs($offset)} {
     lappend delays $delay
     set offset $next
     continue
   }
 
-  # no closer, so the buffer goes again
+  # no nearer, so the buffer goes again
   set input [[$delay findITerm A] getNet]
   set output [[$delay findITerm Y] getNet]
   foreach iterm [$output getITerms] {
@@ -208,7 +263,8 @@ puts $report [format "tile_pin_slew_ps %.1f" $pin_slew]
 puts $report [format "tile_liberty_insertion_ps %.1f" $insertion]
 puts $report [format "tile_registers_ps %.1f" [expr {[mean $pin_arrivals] + $insertion}]]
 puts $report [format "column_registers_ps %.1f to %.1f, mean %.1f" [lindex $column 0] [lindex $column end] [mean $column]]
-puts $report [format "delay_buffers %d, column less tiles %.1f ps" [llength $delays] [balance]]
+puts $report [format "trunk_delay_buffers %d" [llength $trunk_delays]]
+puts $report [format "column_delay_buffers %d, column's latest less tiles' latest %.1f ps" [llength $delays] [balance]]
 close $report
 if {[lindex $pin_arrivals end] > $top_insertion_limit} {
   error [format "the tiles' clock pins are reached after %.1f ps, over %d ps" [lindex $pin_arrivals end] $top_insertion_limit]

@@ -26,17 +26,25 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 # whose routes came out longer than estimated, and cost 25 ps of setup.
 proc repair {figures} {
   global setup_margin hold_margin
-  if {[dict get $figures slew] + [dict get $figures capacitance] + [dict get $figures fanout] > 0} {
+
+  # Buffers of the scan trees first, sized up with their constants lifted.
+  # Design repair then runs only for the misses that remain, since it also
+  # buffers every net into or over the tiles.
+  if {[lifted_violations]} {
+    upsize_scan_tree_drivers $::build/reports/eco_scan_trees.rpt 0
+  }
+  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count] > 0} {
     repair_design -case_ports
   }
   if {[dict get $figures setup_slow] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin} {
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    hold_repair {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin}
   }
 
-  # the scan trees, with their constants lifted
+  # hold buffers can load a scan tree again
   if {[lifted_violations]} {
     upsize_scan_tree_drivers $::build/reports/eco_scan_trees.rpt
   }

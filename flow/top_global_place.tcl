@@ -9,5 +9,31 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Registers and clock gates that the placer drew west of the column go to
+# the column's west edge at their height, since legalising puts them in the
+# strip otherwise. In the strip they took a light branch
+# of the column's tree into the central channel, which arrived 12 ps early
+# and set the block's skew.
+set block [ord::get_db_block]
+set column_left {}
+foreach row [$block getRows] {
+  if {![string match STRIP_* [$row getName]]} {
+    set x [um [[$row getBBox] xMin]]
+    set column_left [expr {$column_left eq "" ? $x : min($column_left, $x)}]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {[um $x] < $column_left} {
+    $inst setLocation [dbu [expr {$column_left + 1.0}]] $y
+    incr moved
+  }
+}
+puts "global place: $moved registers moved into the column"
+
 write_db $build/global_place.odb
 write_def $build/global_place.def

@@ -41,11 +41,14 @@ estimate_parasitics -global_routing
 puts [format "global routes: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# repair on the routes, which are then updated where cells changed
+# Setup repair on the routes, which are then updated where cells changed.
+# No design repair and no hold repair here. On these routes design repair
+# buffered about 3,700 nets, most of them only for a sharper edge into or
+# over the tiles than any limit asks, and hold repair padded some 280 paths
+# out of the tiles that the extracted wires leave over 40 ps clear of the
+# margin. The ECO stage repairs what the extracted wires miss.
 global_route -start_incremental
-repair_design -case_ports -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $repair_congestion
 set overflow [congested_edges $repair_congestion]

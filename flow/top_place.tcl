@@ -12,6 +12,44 @@ estimate_parasitics -placement
 # by case analysis in every mode, so its net is repaired only on request,
 # which gives it a buffer tree.
 buffer_ports -inputs -outputs -buffer_cell $place_buffer
+
+# scan_en and scan_mode are held by case analysis, so they get no port
+# buffer, and nothing repairs them after global routing. For each, a buffer
+# at its pin drives the column's loads and a repeater at the column's west
+# edge, which drives one in the strip at the middle channel for the eight
+# tiles' pins.
+set block [ord::get_db_block]
+set core_right [um [[$block getCoreArea] xMax]]
+lassign [strip_span] strip_left strip_right
+set column_left [tcl::mathfunc::min {*}[lmap row [$block getRows] {
+  expr {[string match STRIP_* [$row getName]] ? 1e9 : [um [[$row getBBox] xMin]]}}]]
+# The strip's middle holds the clock trunk's root, so the repeaters stand
+# apart from it, one row group above and one below.
+set middle [expr {[um [[$block getDieArea] yMax]] / 2.0}]
+set strip_offset [dict create]
+foreach port {scan_en scan_mode} sign {1 -1} {
+  set y [um [lindex [[$block findBTerm $port] getFirstPinLocation] 2]]
+  dict set strip_offset $port [expr {$middle + $sign * $test_strip_offset - $y}]
+}
+foreach port {scan_en scan_mode} {
+
+  # the tiles' pins come off any buffer that placement gave them
+  set y [um [lindex [[$block findBTerm $port] getFirstPinLocation] 2]]
+  insert_buffer -buffer_cell $test_port_buffer -net [get_nets $port] -location [list [expr {$core_right - 2.0}] $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_net
+  set tile_pins {}
+  foreach tile [tile_instances] {
+    set iterm [$tile findITerm $port]
+    $iterm disconnect
+    $iterm connect [[$block findBTerm $port] getNet]
+    lappend tile_pins [get_pins [$tile getName]/$port]
+  }
+  set strip [insert_buffer -buffer_cell $strip_repeater -load_pins $tile_pins \
+    -location [list [expr {($strip_left + $strip_right) / 2.0 - 1.0}] [expr {$y + [dict get $strip_offset $port]}]] \
+    -buffer_name ${port}_strip -net_name ${port}_strip_net]
+  insert_buffer -buffer_cell $channel_repeater -load_pins [get_pins [get_full_name $strip]/A] \
+    -location [list [expr {$column_left + 1.0}] $y] -buffer_name ${port}_column -net_name ${port}_column_net
+}
 repair_design -case_ports -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 global_connect
 

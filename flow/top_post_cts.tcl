@@ -17,7 +17,7 @@ puts [format "before repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
 # repair at SS and FF on the built tree
 repair_design -case_ports -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -98,6 +98,8 @@ set scan_band_width 8.0
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set channel_repeater BUFx12f_ASAP7_75t_SL
 set strip_repeater BUFx8_ASAP7_75t_SL
+set test_port_buffer BUFx12f_ASAP7_75t_SL
+set test_strip_offset 8.0
 
 # clock tree, times in ps. the tiles' pins take an H-tree of own buffers in
 # the strip, and the tree builder balances the column's registers to the
@@ -111,6 +113,16 @@ set clock_wire_layer M6
 set clock_layers M4-M7
 set clock_max_skew 20
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
+# The trunk to the tile pins takes a fixed delay stage, which keeps the
+# column's tree ahead of the tiles' registers for any stitch, so that only
+# the column's branch is delayed to match.
+set clock_trunk_delays 1
+# A flip-flop may join its scan predecessor's leaf within this reach of the
+# leaf's buffer, in um, while no leaf's load changes by more than the count.
+set leaf_follow_reach 25.0
+set leaf_follow_change 2
+set clock_column_late_limit 3
+set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set top_insertion_limit 245
 set block_insertion_limit 595
 set tile_insertion_limit 350
@@ -123,6 +135,19 @@ set setup_margin 10
 set hold_margin 15
 set slew_margin_pct 10
 set cap_margin_pct 10
+
+# Hold repair takes the kit's larger delay cells alone, which give two to
+# three times a BUFx2's delay on the same footprint as a BUFx4. They stay out
+# of every other step, where the scan trees' sizing takes buffers alone.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred_buffers {BUFx*_ASAP7_75t_*}
+proc hold_repair {command} {
+  unset_dont_use $::hold_cells
+  set_dont_use $::hold_barred_buffers
+  uplevel 1 $command
+  unset_dont_use $::hold_barred_buffers
+  set_dont_use [concat $::dont_use_cells $::hold_cells]
+}
 
 # routing and fill
 set route_seed 1

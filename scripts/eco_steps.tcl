@@ -188,7 +188,9 @@ proc lifted_violations {} {
 # up a step at a time, and nothing else is touched: design repair on the
 # routed top also buffers long nets into the tiles, which cost 80 ps of setup.
 set eco_buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-proc upsize_scan_tree_drivers {report} {
+# With strict off, drivers that are no buffers are left for design repair,
+# and misses may remain.
+proc upsize_scan_tree_drivers {report {strict 1}} {
   set ports [get_ports $::eco_case_ports]
   unset_case_analysis $ports
   for {set pass 1} {$pass <= 4 && [lifted_count] > 0} {incr pass} {
@@ -213,11 +215,25 @@ proc upsize_scan_tree_drivers {report} {
     close $channel
     foreach name [dict keys $drivers] {
       set master [get_property [get_cells $name] ref_name]
+
+      # A delay cell of hold repair that drives such a net becomes the buffer
+      # of its footprint. The next round's hold repair puts back any delay
+      # that the path still needs, nearer the load.
+      if {[regexp {^HB([0-9])xp67(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+        replace_cell $name BUFx[expr {max(2, $size)}]$flavour
+        continue
+      }
       if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
+        if {!$strict} {
+          continue
+        }
         error "eco: $name ($master) drives a scan tree net over its limit and is no buffer"
       }
       set step [lsearch -exact $::eco_buffer_steps $size]
       if {$step < 0 || $step == [llength $::eco_buffer_steps] - 1} {
+        if {!$strict} {
+          continue
+        }
         error "eco: $name ($master) cannot be sized up"
       }
       replace_cell $name [lindex $::eco_buffer_steps [expr {$step + 1}]]$flavour
@@ -225,7 +241,7 @@ proc upsize_scan_tree_drivers {report} {
   }
   set remaining [lifted_count]
   set_case_analysis 0 $ports
-  if {$remaining} {
+  if {$remaining && $strict} {
     error "eco: $remaining slew and load misses remain in the scan trees"
   }
 }
@@ -285,6 +301,7 @@ proc violation_count {report} {
 proc route_again {route_args} {
   if {![catch {with_output_to_variable messages {detailed_route {*}$route_args}} result options]} {
     puts -nonewline $messages
+    reroute_markers $route_args
     return
   }
   puts -nonewline $messages
@@ -309,6 +326,37 @@ proc route_again {route_args} {
   }
   foreach net [lsort -unique $nets] {
     puts "eco: wire of [$net getName] removed for DRT-1231"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+}
+
+# Markers that the router leaves on nets it reached late in its rounds: those
+# nets lose their wires and are routed once more from their guides.
+proc reroute_markers {route_args} {
+  set markers [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  if {![file readable $markers]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  set channel [open $markers]
+  while {[gets $channel line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  close $channel
+  if {![llength $nets]} {
+    return
+  }
+  foreach net [lsort -unique $nets] {
+    puts "eco: wire of [$net getName] removed for a router marker"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }

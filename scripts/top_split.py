@@ -12,7 +12,7 @@ TIE = re.compile(r"TIE(HI|LO)")
 POWER_COLUMNS = ("internal_w", "switching_w", "leakage_w", "total_w")
 CAUSES = ("clock trunk to tile pins", "column clock tree, clk", "column clock tree, behind clock gates",
           "column clock tree, reg_clk", "clock delay buffers", "timing-driven placement", "scan repeaters",
-          "port buffers", "tie cells", "design repair", "setup repair", "hold buffers")
+          "test signal buffers", "port buffers", "tie cells", "design repair", "setup repair", "hold buffers")
 POWER_CLASSES = ("clock network", "registers", "combinational logic", "hold buffers", "repair buffers",
                  "port buffers", "scan repeaters", "spare cells", "tie, fill and tap")
 
@@ -74,7 +74,7 @@ def added_class(cell):
     name = cell.name
     if name.startswith("tile_clock_"):
         return "clock trunk to tile pins"
-    if name.startswith("clock_delay_"):
+    if name.startswith("clock_delay_") or name.startswith("column_clock_delay_"):
         return "clock delay buffers"
     if re.match(r"clk(buf|load)", name):
         if cell.root and cell.root.startswith("PORT/"):
@@ -86,11 +86,13 @@ def added_class(cell):
         return "port buffers"
     if re.fullmatch(r"u_tile_\d+_scan_(in|out)_\d+_(strip|column)\d+", name) or name.startswith("scan_out_buffer"):
         return "scan repeaters"
+    if re.fullmatch(r"scan_(en|mode)_(port_buffer|strip|column)\d+", name):
+        return "test signal buffers"
     if TIE.match(cell.master):
         return "tie cells"
     if re.fullmatch(r"rebuffer\d+", name) and cell.stage == "global_place":
         return "timing-driven placement"
-    if re.fullmatch(r"(load_slew|max_length|wire)\d+", name):
+    if re.fullmatch(r"(load_slew|max_length|max_cap|wire)\d+", name):
         return "design repair"
     if re.fullmatch(r"(rebuffer|split|remap|clone)\d+", name):
         return "setup repair"
@@ -247,6 +249,8 @@ def power_class(cell, start):
         return "clock network"
     if cause in ("hold buffers", "port buffers", "scan repeaters"):
         return cause
+    if cause == "test signal buffers":
+        return "scan repeaters"
     if cause == "tie cells":
         return "tie, fill and tap"
     return "repair buffers"
