@@ -57,7 +57,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock tree: $unloaded tie cells without a load removed"
-source [file join [file dirname [info script]] top_leaf_follow.tcl]
 
 # H-tree in the strip: a root level with the rows' middle, one buffer for
 # each half of the rows, and a leaf buffer at each row's pin height that
@@ -133,56 +132,7 @@ foreach inst $trunk {
 }
 estimate_parasitics -placement
 
-# Arrivals at SS. A tile's registers end by the insertion that its Liberty
-# gives at the slew on its pin, and the column's latest register is matched
-# to the tiles' latest.
-proc tile_arrivals {} {
-  set arrivals {}
-  foreach iterm $::tile_pins {
-    set pin [get_pins [[$iterm getInst] getName]/$::clock_port]
-    lappend arrivals [list [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
-  }
-  return $arrivals
-}
-proc column_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $::tile_master} {
-      continue
-    }
-    set clocks {}
-    foreach clock [get_property $pin clocks] {
-      lappend clocks [get_name $clock]
-    }
-    if {$clocks ne $::clock_port} {
-      continue
-    }
-    set gate 0
-    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-      if {[get_property $output is_clock]} {
-        set gate 1
-      }
-    }
-    if {!$gate} {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-  if {![llength $arrivals]} {
-    error "no register of the column is clocked by $::clock_port"
-  }
-  return $arrivals
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-proc balance {} {
-  set tiles [tile_arrivals]
-  set pin_arrival [tcl::mathfunc::max {*}[lmap entry $tiles {lindex $entry 0}]]
-  set pin_slew [mean [lmap entry $tiles {lindex $entry 1}]]
-  set tile_latest [expr {$pin_arrival + [liberty_insertion $::tile_lib $pin_slew]}]
-  return [expr {[tcl::mathfunc::max {*}[column_arrivals]] - $tile_latest}]
-}
+source [file join [file dirname [info script]] top_clock_balance.tcl]
 
 # delay buffers ahead of the column's tree, as long as each brings it nearer
 set column_root {}
@@ -200,49 +150,7 @@ if {$offset > $clock_column_late_limit} {
   error [format "the column's tree ends %.1f ps after the tiles' registers, over %.1f ps: the trunk needs another delay stage" \
     $offset $clock_column_late_limit]
 }
-set delays {}
-while {$offset < 0 && [llength $delays] < 40} {
-  set before [expr {[llength $delays] ? [lindex $delays end] : $column_root}]
-  set y [um [[$before getBBox] yMin]]
-  set width [um [[[ord::get_db] findMaster $clock_delay_buffer] getWidth]]
-  set x [um [[$before getBBox] xMin]]
-  set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$before getName]/A] \
-    -location [list $x $y] -buffer_name column_clock_delay_[llength $delays] -net_name column_clock_delay_[llength $delays]_net]
-  set delay [$block findInst [get_full_name $delay]]
-  detailed_placement
-
-  # the delay cell that comes nearest
-  set next {}
-  foreach cell $clock_delay_cells {
-    $delay swapMaster [[ord::get_db] findMaster $cell]
-    estimate_parasitics -placement
-    set trial [balance]
-    if {$next eq "" || abs($trial) < abs($next)} {
-      set next $trial
-      set best $cell
-    }
-  }
-  $delay swapMaster [[ord::get_db] findMaster $best]
-  estimate_parasitics -placement
-  if {abs($next) < abs($offset)} {
-    lappend delays $delay
-    set offset $next
-    continue
-  }
-
-  # no nearer, so the buffer goes again
-  set input [[$delay findITerm A] getNet]
-  set output [[$delay findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {$iterm ne [$delay findITerm Y]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $delay
-  odb::dbNet_destroy $output
-  break
-}
+set delays [add_column_delays $column_root column_clock_delay {estimate_parasitics -placement}]
 foreach inst $delays {
   $inst setPlacementStatus FIRM
 }

@@ -38,7 +38,7 @@ proc repair {figures} {
     repair_design -case_ports
   }
   if {[dict get $figures setup_slow] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   }
   if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin} {
     hold_repair {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin}
@@ -56,8 +56,30 @@ set before [layout_state]
 set timing_before [extracted_timing $build/eco.spef]
 puts [timing_line before $timing_before]
 
-# edits of a later change, then repair on the extracted wires
+# The column's tree against the tiles' registers once more, on the
+# extracted wires: the clock tree stage balanced them on estimates, which
+# left the column up to 15 ps early.
 global_route -start_incremental
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+set block [ord::get_db_block]
+set column_offset [balance]
+set column_head {}
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[$iterm isInputSignal] && ![string match tile_clock_* [[$iterm getInst] getName]]} {
+    lappend column_head [$iterm getInst]
+  }
+}
+if {[llength $column_head] != 1} {
+  error "eco: the $clock_port net drives [llength $column_head] cells beside the trunk, not the head of the column's tree"
+}
+set column_delays {}
+if {$column_offset < -$clock_column_early_limit} {
+  set column_delays [add_column_delays [lindex $column_head 0] column_clock_delay_eco {} 0]
+}
+puts [format "eco clock: the column's latest register less the tiles' latest %.1f ps before and %.1f ps after, %d delay buffers added" \
+  $column_offset [balance] [llength $column_delays]]
+
+# edits of a later change, then repair on the extracted wires
 set change $::env(ECO_CHANGE)
 if {$change ne ""} {
   if {![file readable $change]} {

@@ -48,7 +48,7 @@ puts [format "global routes: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
 # out of the tiles that the extracted wires leave over 40 ps clear of the
 # margin. The ECO stage repairs what the extracted wires miss.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $repair_congestion
 set overflow [congested_edges $repair_congestion]

@@ -14,9 +14,10 @@ estimate_parasitics -placement
 puts [format "before repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# repair at SS and FF on the built tree
+# Repair at SS and FF on the built tree. Setup repair swaps no pins and
+# rebuilds no logic, so that the top keeps release 1.2's logic.
 repair_design -case_ports -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 hold_repair {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 optimize_mirroring

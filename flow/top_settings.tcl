@@ -117,11 +117,8 @@ set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # column's tree ahead of the tiles' registers for any stitch, so that only
 # the column's branch is delayed to match.
 set clock_trunk_delays 1
-# A flip-flop may join its scan predecessor's leaf within this reach of the
-# leaf's buffer, in um, while no leaf's load changes by more than the count.
-set leaf_follow_reach 25.0
-set leaf_follow_change 2
 set clock_column_late_limit 3
+set clock_column_early_limit 3
 set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 set top_insertion_limit 245
 set block_insertion_limit 595

@@ -188,8 +188,27 @@ proc lifted_violations {} {
 # up a step at a time, and nothing else is touched: design repair on the
 # routed top also buffers long nets into the tiles, which cost 80 ps of setup.
 set eco_buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-# With strict off, drivers that are no buffers are left for design repair,
-# and misses may remain.
+# the same gate with the next larger drive, or none
+proc next_drive {master} {
+  if {![regexp {^(.+x)[0-9p]+(_ASAP7_75t_\w+)$} $master -> stem flavour]} {
+    return {}
+  }
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set best {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [$candidate getName]
+      if {[regexp "^[string map {. \\.} $stem]\[0-9p\]+$flavour\$" $other] && [$candidate getWidth] > $width
+          && ($best eq "" || [$candidate getWidth] < [[[ord::get_db] findMaster $best] getWidth])} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+# With strict off, drivers that are no buffers take their next larger drive
+# once a pass, and misses may remain for design repair.
 proc upsize_scan_tree_drivers {report {strict 1}} {
   set ports [get_ports $::eco_case_ports]
   unset_case_analysis $ports
@@ -225,6 +244,10 @@ proc upsize_scan_tree_drivers {report {strict 1}} {
       }
       if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\w+)$} $master -> size flavour]} {
         if {!$strict} {
+          set larger [next_drive $master]
+          if {$larger ne ""} {
+            replace_cell $name $larger
+          }
           continue
         }
         error "eco: $name ($master) drives a scan tree net over its limit and is no buffer"

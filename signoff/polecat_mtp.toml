@@ -12,7 +12,8 @@ gds = "build/polecat_mtp/final.gds"
 [frozen]
 start = "build/polecat_mtp/base.v"
 keep = ["ports", "logic"]
-reason = "release 1.3 places and routes the top anew for power and area, on the tiles of release 1.2 and the same RTL; the layout, the clock tree and the buffering change, while the ports and the logic must not"
+except = ["u_cfg_bus.access_rdata[9]", "u_cfg_bus.access_rdata[20]", "u_cfg_bus.access_rdata[26]", "u_top_regs.u_crossings.count[*]"]
+reason = "release 1.3 places and routes the top anew for power and area, on the tiles of release 1.2 and the same RTL; the layout, the clock tree and the buffering change, while the ports and the logic must not. Release 1.2's netlist carries gates that release 1.1's setup repair rebuilt, and the new layout, placed from the synthesised netlist with no logic rebuilt, keeps the synthesised gates there, so the logic of these 19 registers differs in form; the equivalence check proves them equal to the RTL"
 
 [[mode]]
 name = "func"
