@@ -188,8 +188,8 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N17
      - Block clock skew rose from 18.4 to 36.1 ps at SS (flat) in release 1.1 and was not traced.
      - minor
-     - The earliest registers (279.0 ps) are 70 of the top's flip-flops in the central channel on the light ``clkbuf_1_0_0_clk`` half of the top's H-tree, and the latest (315.1 ps) are clock-gated flip-flops of ``u_tile_2``, whose pins are matched to the column's mean. The skew stays within the 100 ps limit.
-     - ``runs/block_skew.rst``
+     - The earliest registers (279.0 ps) were 70 of the top's flip-flops in the central channel on the light ``clkbuf_1_0_0_clk`` half of the top's H-tree, and the latest (315.1 ps) clock-gated flip-flops of ``u_tile_2``, whose pins were matched to the column's mean. Release 1.3 keeps the top's registers out of the strip, fixes the trunk to the tile pins and delays the column's branch alone until its latest register ends with the tiles' latest, at the clock tree stage and again on the extracted wires in the ECO stage. The block's skew is 15.6 ps at SS in flat timing, the tiles' own 12.9 ps and the column's registers inside the tiles' range.
+     - ``runs/block_skew.rst``; ``make flat-timing-top``; ``runs/top_recovery.rst``, ``runs/release_1_3.rst``
    * - N18
      - Release 1.1's run stopped at its last step, and its integration tables were written afterwards by a mended script, so the release was not one whole run.
      - minor
@@ -205,3 +205,8 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - minor
      - The check also runs at the top, which plain OpenSTA times with the tiles' timing models. Shift mode times 10,542 of the functional mode's 10,544 endpoints, each on the rising edge, against 7,043 with release 1.1's file. The other two are inputs of the reset synchronisers' bypass gates, where the bounded reset paths end only while ``scan_mode`` is 0. They are listed by name, and the check fails if the list no longer matches.
      - ``make shift-endpoints-top`` (fails on ``tests/cases/top_shift_port_held.sdc``); ``runs/shift_timing.rst``
+   * - N21
+     - The insertion to the tile pins is what the clock tree step makes of the stitch: 151 to 263 ps over eleven stitches of one placement, against the flow's own 245 ps limit.
+     - minor
+     - The trunk to the tile pins is built by construction, a BUFx16f root in the strip at the middle channel behind one fixed BUFx2 delay stage, a BUFx16f for each half of the rows and a BUFx12f for each row of pins, and no balancing step puts a cell on it. The column's branch alone takes delay. Stitched anew by place with bands of 8 and 12 um in two scratch builds of the release commit, the tile pins came at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each within 1.4 ps of its release figure, and within 0.1 ps of it at the clock tree stage. The eight pins lie within 0.7 ps of each other in the release. The block's skew in the two re-stitched builds was 24.9 and 31.0 ps, over the 20 ps goal that the release meets, since the column's earliest registers moved there; that stays listed in the README.
+     - ``flow/top_clock_tree.tcl`` (stops if a pin is over the limit or the pins spread over 5 ps); ``runs/scan_balance.rst``, ``runs/top_recovery.rst``

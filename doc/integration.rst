@@ -4,10 +4,41 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
-These notes describe release 1.2, commit ``28ed433`` (``runs/release_1_2.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+These notes describe release 1.3, commit ``b1f7481`` (``runs/release_1_3.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 changes the block's own layout alone, for power and area (``runs/top_recovery.rst``).
+
+* The tiles are release 1.2's: their GDS, LEF, Liberty views, netlist and SPEF are the same, and ``make masks`` checks that the tile's stream is release 1.2's.
+* The top is placed and routed anew. Its ports, pins, outline, power grid, bump feed points and logic are release 1.2's, and so are its 34 scan chains, in order and length, so the block's scan patterns stand. Only 19 registers' gates differ in form where release 1.1's timing repair had rebuilt them, and equivalence with the RTL is proven.
+* The block's GDS changes in the top's layers, base layers included, since every cell of the top is placed anew (table below).
+* The block's LEF is the same abstract of the same outline and pins. Its Liberty views change in their timing: the clock reaches the tile pins 147.5 to 148.2 ps after the clock pin at SS, against 167.2 to 168.2 ps, and the block's registers 281.6 to 297.2 ps after it, against 279.0 to 315.3 ps.
+* The constraints of both levels are unchanged.
+
+The block's layers that differ from release 1.2's GDS (``make masks``, which first checks that the tile's stream is release 1.2's and that release 1.2's block stream comes out as released), named by the kit's layer map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS number
+     - Changed
+   * - Gate, GCut, Active, LIG, LISD, SDT, SLVT, LVT
+     - 7, 10, 11, 16, 17, 88, 97, 98
+     - yes, since the top's cells are placed anew
+   * - V0, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7
+     - 18, 19, 21, 20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70
+     - yes
+   * - well, fin, Nselect, Pselect, V7, M8, V8, M9 and the boundary
+     - 1, 2, 12, 13, 75, 80, 85, 90, 100
+     - no
+
+The tiles' copies inside the block are release 1.2's, so every difference lies in the top's own cells, fill and wiring.
+
+Changes in release 1.2
+----------------------
 
 Release 1.2 adds one register bit and changes metal and via layers alone.
 

@@ -70,6 +70,7 @@ The planned tile size is corrected to about 31,000 cells.
 Most of the tile is the fitting datapath (about 25,000 cells at four engines), whose two-cycle multipliers take six 16 x 16 products a lane.
 The top's own logic synthesises to 16,194 cells against the planned 14,000, most of it in the duplicate filter (112 pair comparisons) and the best-eight selection.
 After placement, the clock trees, repair and the ECO stage, a tile holds 35,738 function cells and 432 spare cells and the top 28,196 and 436, so the block holds 314,100 function cells, 3,892 spares and 334,144 placed instances with taps, against the planned 222,000 (``runs/release_1_1.rst``).
+Release 1.3 places and routes the top anew, with 24,672 function cells and the same 436 spares, so the block holds 311,120 function cells (``runs/release_1_3.rst``).
 
 Tile
 ----

@@ -247,6 +247,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 4,190 (top's own cells, 60.4 of it spares)
+   * - ``release_1_3``
+     - ``b1f7481``
+     - tile
+     - clean ``make`` (release 1.1 rebuilt and patched as in release 1.2), ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +30.5
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 5,869 (60.1 of it spares left unused)
+   * - ``release_1_3``
+     - ``b1f7481``
+     - top
+     - clean ``make`` (the top placed and routed anew), ``make handoff``, ``make signoff``, then ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +54.1 (flat +22.7)
+     - 0
+     - +15.6 (flat +15.0)
+     - 0
+     - 0
+     - 3,874 (top's own cells, 60.4 of it spares)
 
 Records
 -------
@@ -271,6 +291,8 @@ Records
 * ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile.
 * ``shift_timing.rst``: shift-mode timing behind the clock gates, the constraint fix and the endpoint check that fails on release 1.1's file.
 * ``release_1_2.rst``: release 1.2 from a clean checkout in one whole run, ``frozen`` on release 1.1's base, each target beside release 1.1's.
+* ``top_recovery.rst``: the top's added cells and own power split by cause for release 1.2, the plan, the scratch builds that judged each fix, and release 1.3 against release 1.2 with the targets missed.
+* ``release_1_3.rst``: release 1.3 from a clean checkout in one whole run, the top placed and routed anew on release 1.2's tiles, ``frozen`` at both levels, each target beside release 1.2's.
 * ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

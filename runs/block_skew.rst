@@ -51,3 +51,12 @@ Not checked
 -----------
 
 Only SS in functional mode was traced. The release 1.0 tree was not rebuilt, so the claim that release 1.0 had no light channel branch rests on its skew of 18.4 ps alone.
+
+Release 1.3
+-----------
+
+Release 1.3 builds the top's clock anew (``top_recovery.rst``).
+The registers that placement draws west of the column go to its west edge, so the column's tree has no branch into the central channel.
+The trunk to the tile pins is fixed, and only the column's branch takes delay, until its latest register ends with the tiles' latest by the tile's Liberty, first at the clock tree stage and again on the extracted wires in the ECO stage, which added one BUFx2 there.
+In flat timing of the release build at SS in functional mode, the block's skew is 15.6 ps: the earliest register is a tile's (281.6 ps), the latest one of the column's (297.2 ps, ``u_top_regs.chip_number[0]``), and the tile pins are reached at 147.5 to 148.2 ps, against 167.2 to 168.2 ps in release 1.2.
+At FF it is 18.1 ps and at TT 15.6 ps.

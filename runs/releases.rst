@@ -28,3 +28,8 @@ Each release builds from its own commit with ``make``, as its record describes.
      - ``release_1_2.rst``
      - SIGNOFF PASS at both levels, ``frozen`` passed at both
      - release 1.1's base layers; the tile's status bit 2 in metal from its spares
+   * - 1.3
+     - ``b1f7481``
+     - ``release_1_3.rst``
+     - SIGNOFF PASS at both levels, ``frozen`` passed at both
+     - release 1.2's tiles; the top placed and routed anew, with its ports, logic and scan chains kept

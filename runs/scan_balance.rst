@@ -137,3 +137,11 @@ Ahead of the tiles they fed the tiles' ``scan_in`` pins from the top's flip-flop
 Each share now runs from the tile's ``scan_out`` pin, in the same bands by height but from the gap outwards, and the buffer beside its last flip-flop drives the block's ``scan_out`` pin.
 The trace now allows flip-flops of the block on either side of a tile and compares the count behind each tile with the stitch report: with that report edited to give chain 0 999 flip-flops behind ``u_tile_0``, it stopped with ``chain 0 passes 91 flip-flops behind its tile in the netlist, 999``.
 The failing input above with a flip-flop moved behind ``u_tile_0`` no longer applies.
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's chains, traced in its routed top, so the shares and lengths above stand.
+The tile pins no longer follow the stitch: the trunk to them is fixed by construction, and the column's branch alone is delayed (``top_recovery.rst``).
+Stitched anew by place from the release commit, with bands of 8 and 12 um in place of 4, in two scratch builds from fresh clones (``scan_column_width`` of ``flow/top_settings.tcl`` set to 8 and 12, then ``make SCAN_ORDER_REFERENCE= ECO_CHANGE_TOP= all flat-timing-top``; with the ECO change left in, both stopped at the ECO stage with ``eco change: no BUFx3_ASAP7_75t_R named load_slew5215 in this layout``, since it names two cells of the release's layout), the tile pins were reached at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each pin within 1.4 ps of its figure there, and the eight pins within 0.8 ps of each other. At the clock tree stage they came at 165.2 to 165.5 ps and 165.2 to 165.4 ps, against 165.1 to 165.4 ps.
+The block's skew in those two builds was 24.9 and 31.0 ps at SS, against 15.6 ps in the release: their earliest registers, ``u_cfg_bus.rdata_in[149]`` and the spare flip-flop ``spare_17_sdfh_0``, came 16 and 26 ps earlier in flat timing than the column's earliest at the clock tree stage less the 9.5 ps by which the release's latest moved between the two, and the ECO stage's balance moves the column's latest register alone. That was not traced further, so the 20 ps goal on the block's skew is met by the release's layout, not by construction.

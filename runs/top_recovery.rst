@@ -383,4 +383,320 @@ They count among the function cells.
 The causes given for the hold buffers rest on the three paths above, timed in OpenSTA with release 1.2's views, and were not checked in the layout flow's own timing at the stages that added them.
 The split goes by instance name, so a cell that a later stage renames counts from the stage that gave it its new name.
 
-.. plan and results follow
+Plan
+----
+
+Each large class above has one cause that the layout flow left to chance, and the plan takes each at its cause.
+The tiles, the constraints, the margins and the top's RTL stay as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Fix
+   * - design repair at global route (3,264)
+     - The router's repair buffers every net into or over the tiles for a sharper edge than any limit asks, on estimated wires.
+     - No design repair on global routes. The ECO stage repairs the limits that the extracted wires break, sizing drivers up before it buffers anything.
+   * - ``scan_en`` and ``scan_mode`` trees (324)
+     - Held by case analysis, they are repaired only on request, and their tile pins were left to the global-route repair.
+     - A designed tree for each: a buffer at the pin, a repeater at the column's west edge and one in the strip, which drives the eight tile pins.
+   * - hold buffers (2,807)
+     - BUFx2 and BUFx4 of about 17 ps each at FF pad every path, and hold repair on global routes padded 300 tile-boundary paths that the extracted wires leave clear.
+     - The kit's HB3 and HB4 delay cells alone for hold repair, and no hold repair on global routes.
+   * - scan ``SI`` hold (1,280)
+     - Two flip-flops in a row of a chain often sit on leaves that part high in the column's deep tree, so the derates of both branches add.
+     - A tree whose sinks all lie in the column, and scan order by leaf. The chains must keep release 1.2's order (below), so only the tree can change.
+   * - clock tree and delay buffers
+     - The column's tree also served 70 flip-flops in the strip, and the delay buffers that matched the tiles to the column's mean went ahead of the trunk, so the tile pins moved with every stitch.
+     - Registers that placement draws west of the column go to its west edge. The trunk to the tile pins is built by construction with one fixed delay stage, and only the column's branch takes delay, until its latest register ends with the tiles' latest, first on estimates and again in the ECO stage on the extracted wires.
+   * - tie cells (130 without a load)
+     - The clock tree step ties the tile pins anew and leaves placement's tie cells behind.
+     - They are removed after the tree.
+   * - segment-input hold (1,014)
+     - The 0 ps minimum input delay counts from the register nearest the mean arrival, with no credit for the common clock path, while the port registers sat 30 ps later at FF on a deeper branch.
+     - See below.
+
+Segment inputs
+~~~~~~~~~~~~~~
+
+A port register's hold check at FF sets its clock arrival, late-derated, against the reference register's, early-derated, plus 10 ps of uncertainty, the flip-flop's hold time of about 6 ps and the flow's 15 ps margin.
+With both registers on the column's tree at about 190 ps, the derates alone take 19 ps, and the port buffer gives about 17 ps of the path.
+Each bit then needs about 33 ps of delay cells with the port register at the mean, and 9 ps more for each 9 ps it lies behind it.
+
+A clock branch for the port registers, 45 ps earlier at SS (about 30 ps at FF), would meet hold with no cell.
+The registers that the port registers feed would then need that delay instead, since the port data pass to them through little logic, so the sum over the two stages stays.
+Such a branch would also take the block's skew from under 20 ps to about 60 ps, against the 20 ps target, and sign-off's port-skew check allows the port registers 46.3 ps from the mean at SS.
+The port registers therefore stay on the column's tree, and the HB4 delay cell, about 37 ps at FF on the footprint of a BUFx4, gives each bit its delay in one or two cells.
+Setup keeps its budget: the path from a segment pin to its port register has about 500 ps of slack at SS over the 380 ps input delay.
+
+Scan chains
+~~~~~~~~~~~
+
+The stitch of release 1.2 ordered the chains by place, so a new placement would give new chains, and the block's scan patterns would change with them.
+The top's stitch now traces release 1.2's chains in its routed top and keeps their order and membership (``make`` writes ``build/polecat_mtp/reports/release_1_2_scan_order.txt``).
+The frozen check then keeps the top's logic as well as its ports.
+
+Attempts
+--------
+
+Each fix was judged in scratch builds of the top from the working copy, each run again from the stage that changed, on four threads, against a build of release 1.2's own flow on release 1.2's tiles.
+The figures are the function cells and hold buffers of the routed top after the ECO stage (``make top-split`` counts) and the ECO stage's own timing on the extracted wires.
+None of these builds was committed, and power was measured only where the table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Function cells
+     - Hold buffers
+     - Outcome
+   * - e0
+     - release 1.2's flow on release 1.2's tiles
+     - 29,227
+     - 3,420
+     - setup +52.0 ps, hold +15.2 ps at FF
+   * - x4
+     - e0 with HB3 and HB4 free in every repair after the tree
+     - 28,230
+     - 2,869
+     - segment inputs 1,011 to 587 buffers; with HB1 and HB2 free as well, setup repair put a delay cell on a scan tree and the ECO stage stopped
+   * - x2
+     - e0 without timing-driven global placement
+     - 28,049
+     - 3,495
+     - 1,178 cells fewer, segment input hold up by 425
+   * - c1
+     - registers out of the strip, trunk fixed by construction
+     - 28,991
+     - 2,669
+     - column's registers 282.8 to 298.0 ps at the tree stage, no light branch
+   * - c3
+     - c1 with HB3 and HB4 in hold repair alone
+     - 28,607
+     - 2,373
+     -
+   * - c6
+     - c3 without design repair on global routes
+     - 23,390 before the ECO stage
+     -
+     - the ECO stage found ``scan_mode`` 800 ps slow at the tile pins, and its design repair congested the strip
+   * - c7
+     - c6 with designed ``scan_en`` and ``scan_mode`` trees
+     - 24,451
+     - 2,039
+     - setup +34.8 ps, hold +15.6 ps at FF
+   * - c8
+     - c7 with scan order by leaf after the tree
+     - 23,540
+     - 1,414
+     - ``SI`` hold 1,002 to 214 buffers; links between leaves 1,885 to 462
+   * - c11
+     - c8 with delay cells alone and no hold repair on global routes
+     - 23,302
+     - 1,036
+     - the least hold; tile-boundary hold 278 to 129
+   * - c12
+     - c11 without timing-driven global placement
+     - 22,704
+     - 1,173
+     - the fewest cells
+   * - c16
+     - c13 (c11 with dead tie cells removed) on release 1.2's chains
+     - 24,684
+     - 2,455
+     - ``SI`` hold 1,373
+   * - c17
+     - c16 with leaves that follow the chains, each leaf within two flip-flops of its load
+     - 23,970
+     - 1,908
+     - ``SI`` hold 866, the column's registers 14.8 ps apart at the tree stage
+   * - c15, c18
+     - c17 with four and eight flip-flops a leaf
+     -
+     -
+     - setup repair after the tree ended at -104.1 and -96.9 ps
+   * - c20a
+     - c16 with setup repair that keeps the logic, and the ECO stage's clock balance
+     - 24,672
+     - 2,442
+     - the release's flow
+   * - c20b
+     - c20a with the leaves of c17
+     -
+     -
+     - the ECO stage's design repair congested the strip
+   * - c21
+     - c20a without timing-driven global placement
+     - 23,716
+     - 2,190
+     - scan wire 51 mm against 21 mm, since release 1.2's chains follow release 1.2's placement
+
+Scan order by leaf (c8) and the leaves that follow the chains (c17) met most of the ``SI`` hold, but the first changes the chains and the second failed in two of four builds, so neither is in the flow.
+Without timing-driven global placement (c12, c21) the top needs fewer cells, but the placement then strays from release 1.2's, and the kept chains run 2.5 times as long.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+The figures come from the release run of ``runs/release_1_3.rst``, with the same workload, corners and constraints as release 1.2's.
+The cell and power splits are ``make top-split`` on that build, with sign-off's power table of its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2
+     - Release 1.3
+     - Goal
+     - Met
+   * - top's own routed function cells
+     - 28,196
+     - 24,672 (-12.5%)
+     - at most 22,000
+     - no
+   * - hold buffers at the top, all stages
+     - 2,807
+     - 2,442 (-13.0%)
+     - at most 935
+     - no
+   * - top's own power at the workload, TT
+     - 9.90 mW
+     - 8.79 mW (-11.2%)
+     - at most 8.42 mW
+     - no
+   * - block skew, flat, SS
+     - 36.3 ps
+     - 15.6 ps
+     - at most 20 ps
+     - yes
+   * - spread of the eight tile-pin insertions, flat, SS
+     - 1.0 ps
+     - 0.7 ps, by construction
+     - at most 5 ps
+     - yes
+   * - top static IR drop, VDD, workload power
+     - 1.75%
+     - 1.51%, worst node inside ``u_tile_6``; the worst of the top's own cells drops 1.47%, at a port input buffer in the column's south-west corner, with 171 hold buffers in the 30 x 25 um around it against 616
+     - at most 1.6%, worst node not at a buffer cluster
+     - yes, the hotspot of hold buffers reduced, not moved
+
+.. list-table:: Added cells by cause
+   :header-rows: 1
+
+   * - Cause
+     - Release 1.2
+     - Release 1.3
+   * - clock trunk to the tile pins
+     - 7
+     - 8
+   * - column's clock tree (``clk``, behind the gates, ``reg_clk``)
+     - 182, 62, 7
+     - 107, 50, 5
+   * - clock delay buffers
+     - 2
+     - 2
+   * - timing-driven global placement
+     - 2,062
+     - 2,191
+   * - scan repeaters
+     - 147
+     - 154
+   * - ``scan_en`` and ``scan_mode`` buffers of the designed trees
+     -
+     - 6
+   * - port buffers
+     - 509
+     - 509
+   * - tie cells
+     - 299
+     - 170
+   * - design repair (placement, after the tree, global route)
+     - 5,061 (1,516, 281, 3,264)
+     - 2,002 (1,666, 336, 0)
+   * - setup repair
+     - 890
+     - 835
+   * - hold buffers
+     - 2,807
+     - 2,442
+   * - total
+     - 12,035
+     - 8,481
+
+.. list-table:: Hold buffers by endpoint
+   :header-rows: 1
+
+   * - Endpoint
+     - Release 1.2
+     - Release 1.3
+   * - scan ``SI``, spare flip-flops apart
+     - 1,230 and 50
+     - 1,331 and 49
+   * - segment inputs
+     - 1,014
+     - 644
+   * - tile boundary
+     - 305
+     - 154
+   * - ``u_cand_merge``
+     - 161
+     - 186
+   * - register port
+     - 19
+     - 49
+   * - ``u_seg_ingress`` and other
+     - 28
+     - 29
+
+.. list-table:: Top's own power by class, TT, traffic window (mW)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.3
+   * - registers
+     - 4.452
+     - 4.529
+   * - clock network
+     - 3.148
+     - 2.459
+   * - repair buffers
+     - 1.558
+     - 1.116
+   * - combinational logic
+     - 0.318
+     - 0.336
+   * - hold buffers
+     - 0.196
+     - 0.087
+   * - port buffers
+     - 0.130
+     - 0.161
+   * - spare cells and scan repeaters
+     - 0.102
+     - 0.103
+   * - total (leakage within it)
+     - 9.904 (0.090)
+     - 8.789 (0.080)
+
+Where the figures moved
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Design repair fell by 3,059 cells, since nothing repairs the global routes and the ECO stage found two slew misses on the extracted wires, mended by sizing.
+The tie cells fell by 129, the ones that the tree step had left without a load.
+The clock network draws 0.69 mW less: the column's tree needs 107 buffers with no branch into the strip, against 182, and 8,853 um of wire by the tree builder's estimate, against 10,113 um.
+Hold buffers fell on the segment inputs (delay cells of about 37 ps at FF in place of 17 ps buffers) and on the tile boundary (no padding on global routes), but rose on the scan hops.
+Release 1.2's chains follow release 1.2's placement, and with the new tree 2,401 of the 4,816 hops from one flip-flop to the next lie between two leaves, against 1,838 in release 1.2, so the ECO stage, on the extracted wires, padded 875 ``SI`` pins.
+The registers draw 0.08 mW more, since the kept chains run 20.8 mm against 13.2 mm in release 1.2 and load the flip-flops' outputs.
+The top's VDD drop fell from 1.75% to 1.51%, and its worst node is now the load point of ``u_tile_6``. The column's south-west corner, where release 1.2's worst node sat among 616 hold buffers and 251 port input buffers in 30 x 25 um, holds 171 hold buffers and 158 port input buffers there now, and the worst of the top's own cells, a port input buffer at (262.1, 4.05 um), drops 1.47%. The hotspot is reduced where it was, by fewer delay cells on the segment inputs, not moved elsewhere; the port buffers and port registers stay by the segment pins.
+The block's skew and the tile-pin spread come from the clock distribution (``block_skew.rst``, ``scan_balance.rst``), and the skew's goal is met in the release's layout but was missed in two re-stitched scratch builds (24.9 and 31.0 ps).
+
+Targets missed
+~~~~~~~~~~~~~~
+
+Three targets stay missed after the attempts above, each with its best figure in a build that keeps the chains and passes sign-off, and the figure that limits it.
+
+* Function cells: 24,672, against 22,000. Attempts: delay cells for hold (x4, 28,230), no design repair on global routes with designed test trees (c7, 24,451), no timing-driven global placement (c12 22,704 and c21 23,716). What limits it: 2,191 buffers of timing-driven placement and 1,666 of design repair at placement, mostly on the channel buses into and out of the tiles and the configuration bus, 2,442 hold buffers, and 509 port buffers; without timing-driven placement the kept chains run 51 mm and the top draws 9.08 mW (c21).
+* Hold buffers: 2,442, against 935. Attempts: delay cells (x4, 2,869), no hold repair on global routes (c11, 1,036 with scan order by leaf), scan order by leaf (c8, ``SI`` 214), leaves that follow the chains (c17, 1,908). What limits it: 1,380 ``SI`` pins on chains that keep release 1.2's order, and 644 segment inputs, whose need is set by the 0 ps input delay against the mean register, the derates and the margin (Plan, above).
+* Power: 8.79 mW, against 8.42. Attempts: the recovery with scan order by leaf (the first build of the recovery, 8.85 mW), the release's flow (8.79 mW), without timing-driven global placement (c21, 9.08 mW), and a tree of BUFx6f, BUFx8 and BUFx12f in place of BUFx12f alone (c26, 8.97 mW). What limits it: the registers' own 4.53 mW, which go with the clock, the column's 4,800 clock pins in the clock network's 1.45 mW of switching, and the segment bus into the tiles, whose repeaters draw 0.6 mW because it switches with the traffic.
