@@ -881,6 +881,12 @@ The cell and power splits are ``make top-split`` on that build, with sign-off's 
 The top's added cells fell from 12,035 to 8,481 and its own power from 9.904 to 8.789 mW (-11.3%); the tiles are excluded from both, their power taken in the tile's run.
 The 2,785 SLVT cells of the routed top are 1,668 from synthesis, 303 from timing-driven placement, 159 from the placement stage's repair, 106 scan repeaters, 171 in the clock tree, 377 from the repairs after it and one ECO delay buffer; release 1.2's, 12.3% of 28,196, were not split by stage.
 
+Release 1.2 still builds
+------------------------
+
+After this run, ``make`` at ``28ed433`` in another fresh clone with an empty ``build/`` and an empty HOME passed in 368 s.
+Its tile and block streams gave the stamp-free digests of ``flow/release_1_2.gds_digest`` (``0a1c8838...`` and ``c652e194...``), and its block DEF hashed as release 1.1's (``d0ed9e66...``), which release 1.2 keeps.
+
 Not run or not shown
 --------------------
 
