@@ -208,5 +208,5 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N21
      - The insertion to the tile pins is what the clock tree step makes of the stitch: 151 to 263 ps over eleven stitches of one placement, against the flow's own 245 ps limit.
      - minor
-     - The trunk to the tile pins is built by construction, a BUFx16f root in the strip at the middle channel behind one fixed BUFx2 delay stage, a BUFx16f for each half of the rows and a BUFx12f for each row of pins, and no balancing step puts a cell on it. The column's branch alone takes delay. Stitched anew by place with bands of 8 and 12 um in two scratch builds of the release commit, the tile pins came at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each within 1.4 ps of its release figure, and within 0.1 ps of it at the clock tree stage. The eight pins lie within 0.7 ps of each other in the release. The block's skew in the two re-stitched builds was 24.9 and 31.0 ps, over the 20 ps goal that the release meets, since the column's earliest registers moved there; that stays listed in the README.
+     - The trunk to the tile pins is built by construction, a BUFx16f root in the strip at the middle channel behind one fixed BUFx2 delay stage, a BUFx16f for each half of the rows and a BUFx12f for each row of pins, and no balancing step puts a cell on it. The column's branch alone takes delay. Stitched anew by place with bands of 8 and 12 um in two scratch builds of the release commit, the tile pins came at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each within 1.4 ps of its release figure, and within 0.1 ps of it at the clock tree stage. The eight pins lie within 0.7 ps of each other in the release. The block's skew in the two re-stitched builds was 24.9 and 31.0 ps, over the 20 ps goal that the release meets, since the ECO stage's balance moves the column in steps of one delay cell and the column's own registers spread further on the extracted wires there; that stays listed in the README.
      - ``flow/top_clock_tree.tcl`` (stops if a pin is over the limit or the pins spread over 5 ps); ``runs/scan_balance.rst``, ``runs/top_recovery.rst``

@@ -144,4 +144,8 @@ Release 1.3
 Release 1.3 keeps release 1.2's chains, traced in its routed top, so the shares and lengths above stand.
 The tile pins no longer follow the stitch: the trunk to them is fixed by construction, and the column's branch alone is delayed (``top_recovery.rst``).
 Stitched anew by place from the release commit, with bands of 8 and 12 um in place of 4, in two scratch builds from fresh clones (``scan_column_width`` of ``flow/top_settings.tcl`` set to 8 and 12, then ``make SCAN_ORDER_REFERENCE= ECO_CHANGE_TOP= all flat-timing-top``; with the ECO change left in, both stopped at the ECO stage with ``eco change: no BUFx3_ASAP7_75t_R named load_slew5215 in this layout``, since it names two cells of the release's layout), the tile pins were reached at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each pin within 1.4 ps of its figure there, and the eight pins within 0.8 ps of each other. At the clock tree stage they came at 165.2 to 165.5 ps and 165.2 to 165.4 ps, against 165.1 to 165.4 ps.
-The block's skew in those two builds was 24.9 and 31.0 ps at SS, against 15.6 ps in the release: their earliest registers, ``u_cfg_bus.rdata_in[149]`` and the spare flip-flop ``spare_17_sdfh_0``, came 16 and 26 ps earlier in flat timing than the column's earliest at the clock tree stage less the 9.5 ps by which the release's latest moved between the two, and the ECO stage's balance moves the column's latest register alone. That was not traced further, so the 20 ps goal on the block's skew is met by the release's layout, not by construction.
+The block's skew in those two builds was 24.9 and 31.0 ps at SS, against 15.6 ps in the release.
+In the 12 um build, traced with the flat timing script's sink arrivals dumped in the scratch copy, the column's 4,715 registers ran from 263.2 to 281.0 ps and the tiles' to 294.2 ps: the earliest were the spare flip-flops of groups 15 to 17 and ``u_cand_merge``'s candidate output registers at the column's north end.
+Three things add up there. The ECO stage's balance, in the layout flow's timer with the tile's Liberty, read the column's latest register 7.3 ps ahead of the tiles' latest and added no delay cell, since every cell of its list (``clock_delay_cells``, all of about 10 ps and more) left the column further from the tiles than that; flat timing then put the column's latest 13.2 ps ahead of the tiles' latest rather than 7.3; and the column's own registers spread over 17.8 ps on the extracted wires, against 12.3 ps at the clock tree stage.
+In the release, the same balance read 8.8 ps and one BUFx2 brought it to 6.7 ps late, so the column's latest register is the block's latest and its earliest lies after the tiles' earliest.
+The 20 ps goal on the block's skew is therefore met by the release's layout, not by construction; a delay in finer steps than one buffer stage, and the column's own spread on extracted wires, are what a later release would need.

@@ -690,7 +690,7 @@ Hold buffers fell on the segment inputs (delay cells of about 37 ps at FF in pla
 Release 1.2's chains follow release 1.2's placement, and with the new tree 2,401 of the 4,816 hops from one flip-flop to the next lie between two leaves, against 1,838 in release 1.2, so the ECO stage, on the extracted wires, padded 875 ``SI`` pins.
 The registers draw 0.08 mW more, since the kept chains run 20.8 mm against 13.2 mm in release 1.2 and load the flip-flops' outputs.
 The top's VDD drop fell from 1.75% to 1.51%, and its worst node is now the load point of ``u_tile_6``. The column's south-west corner, where release 1.2's worst node sat among 616 hold buffers and 251 port input buffers in 30 x 25 um, holds 171 hold buffers and 158 port input buffers there now, and the worst of the top's own cells, a port input buffer at (262.1, 4.05 um), drops 1.47%. The hotspot is reduced where it was, by fewer delay cells on the segment inputs, not moved elsewhere; the port buffers and port registers stay by the segment pins.
-The block's skew and the tile-pin spread come from the clock distribution (``block_skew.rst``, ``scan_balance.rst``), and the skew's goal is met in the release's layout but was missed in two re-stitched scratch builds (24.9 and 31.0 ps).
+The block's skew and the tile-pin spread come from the clock distribution (``block_skew.rst``, ``scan_balance.rst``), and the skew's goal is met in the release's layout but was missed in two re-stitched scratch builds (24.9 and 31.0 ps), for the reasons traced in ``scan_balance.rst``.
 
 Targets missed
 ~~~~~~~~~~~~~~
