@@ -89,3 +89,38 @@ unit-tile-regs-mutant:
 	  || { tail -20 $(UNIT_MUTANT)/tile_regs.log; echo "unit-tile-regs-mutant: FAIL, the test failed elsewhere"; exit 1; }
 	@! grep -q "^TILE REGS UNIT PASS" $(UNIT_MUTANT)/tile_regs.log
 	@echo "unit-tile-regs-mutant: PASS, the test fails on the mutant"
+
+# unit test of the configuration bus
+.PHONY: unit-cfg-bus unit-cfg-bus-mutant
+
+UNIT_CFG_BUS_TB := tb/unit/cfg_bus_unit_tb.sv
+# $(call cfg_bus_files,cfg_bus source)
+cfg_bus_files = rtl/polecat_pkg.sv $(1) $(UNIT_CFG_BUS_TB)
+
+unit-cfg-bus:
+	$(call simulate4,cfg_bus_unit_tb,$(call cfg_bus_files,rtl/cfg_bus.sv),$(UNIT)/cfg_bus.log)
+	@grep -h "^cfg bus unit:\|^CFG BUS UNIT" $(UNIT)/cfg_bus.log
+	@grep -qx "CFG BUS UNIT PASS" $(UNIT)/cfg_bus.log \
+	  || { echo "unit-cfg-bus: no pass line in $(UNIT)/cfg_bus.log"; exit 1; }
+
+# The copy loads the address register on every cycle, as if access_valid
+# were stuck at 1 there. The target passes only if the test fails on it,
+# where the access fields change under a tile read.
+UNIT_CFG_BUS_MUTANT := $(UNIT)/cfg_bus_mutant
+unit-cfg-bus-mutant:
+	@mkdir -p $(UNIT_CFG_BUS_MUTANT)
+	cp rtl/cfg_bus.sv $(UNIT_CFG_BUS_MUTANT)/cfg_bus.sv
+	sed -i '/if (access_valid) begin/{N;s/if (access_valid) begin\(\n *cfg_write <= access_write;\)/if (1) begin\1/}' \
+	  $(UNIT_CFG_BUS_MUTANT)/cfg_bus.sv
+	@! cmp -s rtl/cfg_bus.sv $(UNIT_CFG_BUS_MUTANT)/cfg_bus.sv \
+	  || { echo "unit-cfg-bus-mutant: FAIL, the address register's load was not found in rtl/cfg_bus.sv"; exit 1; }
+	@diff rtl/cfg_bus.sv $(UNIT_CFG_BUS_MUTANT)/cfg_bus.sv || true
+	poppy sim --threads $(THREADS) --top cfg_bus_unit_tb --seed $(SIM_SEED) \
+	  $(call cfg_bus_files,$(UNIT_CFG_BUS_MUTANT)/cfg_bus.sv) > $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log 2>&1; \
+	  status=$$?; echo "exit $$status"; \
+	  if [ $$status -eq 0 ]; then tail -5 $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log; \
+	    echo "unit-cfg-bus-mutant: FAIL, the test passed on the mutant"; exit 1; fi
+	@grep -h "^ERROR: .*cfg bus unit: fields changed under a tile read" $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log \
+	  || { tail -20 $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log; echo "unit-cfg-bus-mutant: FAIL, the test failed elsewhere"; exit 1; }
+	@! grep -q "^CFG BUS UNIT PASS" $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log
+	@echo "unit-cfg-bus-mutant: PASS, the test fails on the mutant"
