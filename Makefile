@@ -305,6 +305,7 @@ clean:
 	rm -rf $(TILE) $(TOP)
 
 include flow/base.mk
+include flow/tile_split.mk
 include flow/top.mk
 include checks.mk
 include flow/handoff.mk
