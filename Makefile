@@ -163,11 +163,11 @@ TILE_VIEWS := $(foreach corner,ss tt ff,$(TILE)/views/polecat_tile_$(corner).lib
   $(TILE)/views/polecat_tile.lef $(TILE)/views/polecat_tile.v
 views-tile: $(TILE_VIEWS)
 
-$(TILE)/stamps/clock_tree: $(TILE)/placed.odb flow/clock_tree.tcl $(TILE_LAYOUT) FORCE
+$(TILE)/stamps/clock_tree: $(TILE)/placed.odb flow/clock_tree.tcl flow/scan_restitch.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)
 $(TILE)/clock_tree.odb: $(TILE)/stamps/clock_tree
 	$(call layout,polecat_tile,flow/clock_tree.tcl,$(TILE)/logs/clock_tree.log)
-	@grep -h "CTS-0901" $(TILE)/logs/clock_tree.log
+	@grep -h "CTS-0901\|^scan restitch:" $(TILE)/logs/clock_tree.log
 
 $(TILE)/stamps/post_cts: $(TILE)/clock_tree.odb flow/post_cts.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)

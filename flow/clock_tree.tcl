@@ -12,6 +12,7 @@ estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
+source flow/scan_restitch.tcl
 detailed_placement
 check_placement -verbose
 

@@ -28,7 +28,7 @@ proc repair {figures} {
     repair_timing -setup -setup_margin $setup_margin
   }
   if {min([dict get $figures hold_slow], [dict get $figures hold_fast]) < $hold_margin} {
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    hold_repair {repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin}
   }
 
   # the scan trees, with their constants lifted

@@ -36,11 +36,11 @@ estimate_parasitics -global_routing
 puts [format "global routes: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# repair on the routes, which are then updated where cells changed
+# Setup repair on the routes, which are then updated where cells changed.
+# Design and hold repair wait for the extracted wires of the ECO stage: on
+# these estimates they added about 430 cells that the extraction did not need.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # the functional constraints hold the scan enable at 0, so the timer sees no
 # slew on its tree and setup repair shrinks it (an INVx1 came to drive 11

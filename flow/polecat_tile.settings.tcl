@@ -83,6 +83,19 @@ set setup_margin 10
 set hold_margin 15
 set slew_margin_pct 10
 set cap_margin_pct 10
+
+# Hold repair takes the kit's larger delay cells alone, which give two to
+# three times a BUFx2's delay on the same footprint as a BUFx4, so a path
+# short by 40 ps takes one cell where it took three buffers.
+set hold_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_barred_buffers {BUFx*_ASAP7_75t_*}
+proc hold_repair {command} {
+  unset_dont_use $::hold_cells
+  set_dont_use $::hold_barred_buffers
+  uplevel 1 $command
+  unset_dont_use $::hold_barred_buffers
+  set_dont_use $::env(DONT_USE)
+}
 # detailed routing
 set route_seed 1
 # fill in each threshold flavour, for the implant rows. no decap, whose M1

@@ -12,7 +12,7 @@ puts [format "before repair: setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
 # repair at SS and FF on the built tree
 repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+hold_repair {repair_timing -hold -hold_margin $hold_margin}
 
 # the functional constraints hold the scan enable at 0, so the timer sees no
 # slew on its tree and setup repair shrinks it (an INVx1 came to drive 11
