@@ -26,6 +26,7 @@ module chain_fitter
 
   // schedule
   logic [NUM_ENGINES-1:0][8:0] position_select;
+  logic [NUM_ENGINES-1:0]      position_load;
   logic [NUM_ENGINES-1:0][8:0] angle_select;
   logic [NUM_ENGINES-1:0][2:0] issue_station;
   logic [NUM_ENGINES-1:0][2:0] weight_station;
@@ -41,6 +42,7 @@ module chain_fitter
     .ready(ready),
     .bank_release(bank_release),
     .position_select(position_select),
+    .position_load(position_load),
     .angle_select(angle_select),
     .issue_station(issue_station),
     .weight_station(weight_station),
@@ -82,6 +84,8 @@ module chain_fitter
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     momentum_unit u_lane (
       .clk(clk),
+      .scan_en(scan_en),
+      .load(position_load[engine]),
       .inner_position(position[engine][0]),
       .middle_position(position[engine][1]),
       .outer_position(position[engine][2]),

@@ -7,6 +7,7 @@ module chain_sched
   output logic                          ready,
   output logic                          bank_release,
   output logic [NUM_ENGINES-1:0][8:0]   position_select,
+  output logic [NUM_ENGINES-1:0]        position_load,
   output logic [NUM_ENGINES-1:0][8:0]   angle_select,
   output logic [NUM_ENGINES-1:0][2:0]   issue_station,
   output logic [NUM_ENGINES-1:0][2:0]   weight_station,
@@ -210,14 +211,20 @@ module chain_sched
   end
 
   // per-engine controls, decoded a cycle ahead
+  logic [NUM_ENGINES-1:0] position_first;
+
   for (genvar engine = 0; engine < NUM_ENGINES; engine++) begin : g_engine
     always_ff @(posedge clk) begin
       position_select[engine] <= position_lookup(engine, next_step);
+      position_first[engine] <= first_lookup(engine, next_step);
       angle_select[engine] <= angle_lookup(engine, stage_step[ANGLE_STAGE-1]);
       issue_station[engine] <= station_lookup(engine, stage_step[ANGLE_STAGE-1]);
       weight_station[engine] <= station_lookup(engine, stage_step[WEIGHT_STAGE-1]);
       chain_first[engine] <= first_lookup(engine, stage_step[ACCUMULATE_STAGE-1]);
     end
+
+    // the lane takes a chain's positions as its first term issues
+    assign position_load[engine] = issue & position_first[engine];
 
     if (holds_split(engine)) begin : g_hold
       assign hold_write[engine] = stage_active[MERGE_STAGE] && (stage_step[MERGE_STAGE] == STEP_W'(split_last_step(engine)));

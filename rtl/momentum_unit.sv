@@ -2,6 +2,8 @@ module momentum_unit
   import polecat_pkg::*;
 (
   input  logic                         clk,
+  input  logic                         scan_en,
+  input  logic                         load,
   input  logic signed [POSITION_W-1:0] inner_position,
   input  logic signed [POSITION_W-1:0] middle_position,
   input  logic signed [POSITION_W-1:0] outer_position,
@@ -27,12 +29,35 @@ module momentum_unit
     return value[15:0];
   endfunction
 
+  // A chain's positions stay on the inputs for all its terms, so each stage
+  // is clocked only on the cycle that its chain's first term reaches it.
+  localparam int STAGES = 9;
+
+  logic [STAGES-1:1] load_stage;
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clk;
+
+  always_ff @(posedge clk) begin
+    load_stage <= {load_stage[STAGES-2:1], load};
+  end
+
+  assign stage_enable = {load_stage, load};
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk(clk),
+      .enable(stage_enable[stage]),
+      .test_enable(scan_en),
+      .gated_clk(stage_clk[stage])
+    );
+  end
+
   // chord span and middle offset
   logic signed [16:0] span;
   logic signed [16:0] middle_offset;
   logic               valid_span;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     span <= 17'(outer_position) - 17'(inner_position);
     middle_offset <= 17'(middle_position) - 17'(inner_position);
     valid_span <= chain_valid;
@@ -46,7 +71,7 @@ module momentum_unit
   logic signed [16:0] middle_offset_product;
   logic               valid_product;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     chord_low <= span * $signed({1'b0, fraction[7:0]});
     chord_high <= span * $signed({1'b0, fraction[15:8]});
     slope_low <= span * $signed({1'b0, slope_scale[7:0]});
@@ -60,7 +85,7 @@ module momentum_unit
   logic signed [16:0] middle_offset_chord;
   logic               valid_chord;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     chord_offset <= 17'(((34'(chord_high) <<< 8) + 34'(chord_low)) >>> 16);
     slope_offset <= 17'(((34'(slope_high) <<< 8) + 34'(slope_low)) >>> 16);
     middle_offset_chord <= middle_offset_product;
@@ -77,7 +102,7 @@ module momentum_unit
   assign sagitta_raw = 19'(middle_offset_chord) - 19'(chord_offset);
   assign sagitta_negated = 19'(chord_offset) - 19'(middle_offset_chord);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     if (sagitta_raw > 19'sd32767) begin
       sagitta <= 16'sd32767;
     end else if (sagitta_raw < -19'sd32767) begin
@@ -118,7 +143,7 @@ module momentum_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     shift <= shift_found;
     index <= index_found;
     magnitude_zero <= (magnitude == 15'd0);
@@ -143,7 +168,7 @@ module momentum_unit
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     reciprocal_value <= reciprocal_found;
     shift_reciprocal <= shift;
     zero_reciprocal <= magnitude_zero;
@@ -159,7 +184,7 @@ module momentum_unit
   logic        negative_scale;
   logic        valid_scale;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     scale_low <= reciprocal_value * momentum_scale[7:0];
     scale_high <= reciprocal_value * momentum_scale[15:8];
     shift_scale <= shift_reciprocal;
@@ -174,7 +199,7 @@ module momentum_unit
   logic        negative_scaled;
   logic        valid_scaled;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     scaled <= 20'(((32'(scale_high) << 8) + 32'(scale_low)) >> 12);
     shift_scaled <= shift_scale;
     zero_scaled <= zero_scale;
@@ -196,7 +221,7 @@ module momentum_unit
   end
 
   // an invalid chain gets zero momentum and charge, so its result never depends on empty slots
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8]) begin
     momentum <= valid_scaled ? momentum_found : '0;
     charge <= valid_scaled & negative_scaled;
     momentum_valid <= valid_scaled;
