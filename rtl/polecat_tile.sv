@@ -42,13 +42,37 @@ module polecat_tile
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
     seg_valid_q <= seg_valid;
+    cfg_req_q <= cfg_req;
+    cfg_run_q <= cfg_run;
+  end
+
+  // the store reads a segment word only with its valid, the registers a request only with cfg_req
+  logic seg_clk;
+  logic request_clk;
+
+  clock_gate u_seg_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (seg_clk)
+  );
+
+  always_ff @(posedge seg_clk) begin
     seg_data_q <= seg_data[SEG_LAST_BIT:0];
     seg_crossing_q <= seg_crossing;
-    cfg_req_q <= cfg_req;
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (cfg_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata[CHI2_W-1:0];
-    cfg_run_q <= cfg_run;
   end
 
   // segment store
@@ -245,20 +269,52 @@ module polecat_tile
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       cand_valid <= 1'b0;
-      cand_last <= 1'b0;
-      cand_data <= '0;
-      cand_crossing <= '0;
       cfg_ack <= 1'b0;
     end else begin
       cand_valid <= word_valid;
-      cand_last <= word_valid & word_last;
-      cand_data <= word_valid ? word_data : 32'd0;
-      cand_crossing <= word_valid ? word_crossing : '0;
       cfg_ack <= regs_ack;
     end
   end
 
+  // the word registers are zero whenever cand_valid is low, so they need a clock only
+  // with a word and on the cycle after it
+  logic cand_clk;
+
+  clock_gate u_cand_gate (
+    .clk         (clk),
+    .enable      (!reset_n | word_valid | cand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    if (!reset_n) begin
+      cand_last <= 1'b0;
+      cand_data <= '0;
+      cand_crossing <= '0;
+    end else begin
+      cand_last <= word_valid & word_last;
+      cand_data <= word_valid ? word_data : 32'd0;
+      cand_crossing <= word_valid ? word_crossing : '0;
+    end
+  end
+
+  // the read data of the registers can change only on the cycle after a request
+  logic regs_read;
+  logic rdata_clk;
+
   always_ff @(posedge clk) begin
+    regs_read <= cfg_req_q;
+  end
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (regs_read),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     cfg_rdata <= regs_rdata;
   end
 

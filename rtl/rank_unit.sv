@@ -114,6 +114,10 @@ module rank_unit
   logic              record_is_dropped;
   logic [CHAINS-1:0] alive;
   logic [CHAINS-1:0] removed;
+  logic              round_end;
+  logic              alive_clk;
+
+  assign round_end = running & final_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,20 +125,34 @@ module rank_unit
       final_cycle <= 1'b0;
       round <= 2'd0;
       record_is_dropped <= 1'b0;
-      alive <= '0;
     end else if (record_start) begin
       running <= 1'b1;
       final_cycle <= 1'b0;
       round <= 2'd0;
       record_is_dropped <= record_dropped;
-      alive <= copy ? initial_alive : '0;
     end else if (running) begin
       final_cycle <= !final_cycle;
       if (final_cycle) begin
         round <= round + 2'd1;
         running <= round != 2'd3;
-        alive <= alive & ~removed;
       end
+    end
+  end
+
+  clock_gate u_alive_gate (
+    .clk         (clk),
+    .enable      (!rst_n | record_start | round_end),
+    .test_enable (scan_en),
+    .gated_clk   (alive_clk)
+  );
+
+  always_ff @(posedge alive_clk) begin
+    if (!rst_n) begin
+      alive <= '0;
+    end else if (record_start) begin
+      alive <= copy ? initial_alive : '0;
+    end else begin
+      alive <= alive & ~removed;
     end
   end
 
@@ -186,8 +204,17 @@ module rank_unit
   logic [CHI2_W-1:0] stage_chi2 [3];
   logic [7:0]        stage_momentum [3];
   logic [2:0]        stage_charge;
+  logic              stage_clk;
 
-  always_ff @(posedge clk) begin
+  // the stage is read only in the second cycle of a round, which always follows a first cycle
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (running & !final_cycle),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     for (int i = 0; i < 3; i++) begin
       stage_alive[i] <= |group_alive[i];
       stage_middle[i] <= middle_choice[i];
@@ -256,11 +283,21 @@ module rank_unit
     if (!rst_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= running & final_cycle;
+      word_valid <= round_end;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the word is read only while word_valid is high, so it is loaded only with it
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (round_end),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     word_last <= round == 2'd3;
     word_data <= word;
     word_crossing <= context_crossing;

@@ -93,10 +93,17 @@ module record_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dropped_push) begin
-      dropped_number <= dropped_crossing;
-    end
+  logic dropped_clk;
+
+  clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (dropped_push),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk) begin
+    dropped_number <= dropped_crossing;
   end
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_context

@@ -162,10 +162,17 @@ module seg_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seg_valid) begin
-      active_crossing <= seg_crossing;
-    end
+  logic crossing_clk;
+
+  clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (seg_valid),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
+    active_crossing <= seg_crossing;
   end
 
   // counter events

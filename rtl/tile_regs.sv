@@ -164,7 +164,16 @@ module tile_regs
 
   assign counter_event = {extra_segment_event, no_last_event, dropped_event, record_event};
 
-  always_ff @(posedge clk) begin
+  logic counter_clk;
+
+  clock_gate u_counter_gate (
+    .clk         (clk),
+    .enable      (!rst_n | (|counter_event)),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     for (int n = 0; n < COUNTERS; n++) begin
       if (!rst_n) begin
         counter[n] <= 16'd0;
@@ -218,10 +227,17 @@ module tile_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_req) begin
-      cfg_rdata <= cfg_write ? 32'd0 : read_value;
-    end
+  logic rdata_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (cfg_req),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    cfg_rdata <= cfg_write ? 32'd0 : read_value;
   end
 
 endmodule
