@@ -48,10 +48,8 @@ RTL := $(sort $(wildcard rtl/*.sv))
   clock-tree-tile post-cts-tile global-route-tile route-tile eco-tile final-tile gds-tile views-tile \
   reports-tile images-tile signoff-quick-tile signoff-tile
 
-# Both levels to GDS with every hand-off view. The tile's layout is release
-# 1.1's, rebuilt by its own commit, with its status bit patched in metal, and
-# the top is placed and routed anew on that tile's views.
-all: base synth-tile gds-tile views-tile reports-tile check-base synth-top gds-top views-top check-top $(BUILD)/polecat_mtp/base.v
+# both levels to GDS with every hand-off view
+all: synth-tile gds-tile views-tile reports-tile check-tile synth-top gds-top views-top check-top
 
 # tile
 TILE := $(BUILD)/polecat_tile
@@ -197,15 +195,10 @@ $(TILE)/eco.odb: $(TILE)/stamps/eco
 	$(call layout,polecat_tile,flow/eco.tcl,$(TILE)/logs/eco.log)
 	@grep -h "^eco" $(TILE)/logs/eco.log
 
-# The routed tile of this release is the base's (flow/base.mk), filled by
-# flow/finish.tcl there, with the status bit made from its spare cells.
-PATCH_SCRIPT := flow/patch_status.tcl
-$(TILE)/stamps/patch: $(TILE)/base.odb $(PATCH_SCRIPT) scripts/eco_steps.tcl $(TILE_LAYOUT) FORCE
+$(TILE)/stamps/finish: $(TILE)/eco.odb flow/finish.tcl $(TILE_LAYOUT) FORCE
 	$(stamp)
-$(TILE)/final.odb: export BASE_DB := $(TILE)/base.odb
-$(TILE)/final.odb: $(TILE)/stamps/patch
-	$(call layout,polecat_tile,$(PATCH_SCRIPT),$(TILE)/logs/patch.log)
-	@grep -h "^patch" $(TILE)/logs/patch.log
+$(TILE)/final.odb: $(TILE)/stamps/finish
+	$(call layout,polecat_tile,flow/finish.tcl,$(TILE)/logs/finish.log)
 
 # GDS from the final DEF, each cell an instance of the kit's layout
 $(TILE)/stamps/gds: $(TILE)/final.odb flow/stream_gds.py FORCE
@@ -263,7 +256,7 @@ $(TILE)/reports/cells.txt: $(TILE)/stamps/cells
 
 # pictures of the placed and the routed tile, drawn by openroad from the DEF
 images-tile: $(TILE)/reports/placed.png $(TILE)/reports/routed.png $(TILE)/reports/spares.png
-$(TILE)/reports/placed.png: export IMAGE_DEF = $(BASE_TILE)/placed.def
+$(TILE)/reports/placed.png: export IMAGE_DEF := $(TILE)/placed.def
 $(TILE)/reports/placed.png: export IMAGE_WIRES := false
 $(TILE)/reports/routed.png: export IMAGE_DEF := $(TILE)/final.def
 $(TILE)/reports/routed.png: export IMAGE_WIRES := true
@@ -272,7 +265,7 @@ $(TILE)/reports/spares.png: export IMAGE_WIRES := false
 $(TILE)/reports/spares.png: export IMAGE_HIGHLIGHT := spare_*
 $(TILE)/reports/spares.png: IMAGE_GUI := -gui
 $(TILE)/reports/%.png: export IMAGE_PNG = $@
-$(TILE)/reports/placed.png: $(BUILD)/base/checked scripts/layout_image.tcl
+$(TILE)/reports/placed.png: $(TILE)/placed.odb scripts/layout_image.tcl
 $(TILE)/reports/routed.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/spares.png: $(TILE)/final.odb scripts/layout_image.tcl
 $(TILE)/reports/%.png:
@@ -285,7 +278,7 @@ signoff-quick-tile: $(TILE)/final.gds
 	signoff run signoff/polecat_tile.toml --only slack,electrical,clocks --out $(BUILD)/signoff/tile_quick
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff-tile: $(TILE)/final.gds $(TILE_VIEWS)
+signoff-tile: $(TILE)/final.gds $(TILE_VIEWS) $(TILE)/release_1_3.v
 	signoff run signoff/polecat_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # top, with the tiles as black boxes
@@ -304,7 +297,7 @@ $(TOP)/synth/polecat_mtp.v: $(TOP)/stamps/synth
 clean:
 	rm -rf $(TILE) $(TOP)
 
-include flow/base.mk
+include flow/release_1_3.mk
 include flow/tile_split.mk
 include flow/top.mk
 include checks.mk

@@ -164,7 +164,7 @@ ir-sum:
 # Every level to GDS with its views, the sign-off command on each with its
 # figures recorded, then the project's own checks. Each step runs whatever
 # the others gave, and its time is printed.
-SIGNOFF_STEPS := all signoff-tile signoff-top check-base check-top reports-tile cells-top flat-timing-top \
+SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top lef-pins reports-tile cells-top flat-timing-top \
   shift-endpoints-tile shift-endpoints-top ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
 	@failed=""; \
@@ -266,21 +266,23 @@ integration-tables: $(foreach corner,ss tt ff,$(TOP)/reports/flat_func_$(corner)
 	@test -n "$(RUN)" || { echo "integration-tables: set RUN to the run the reports come from"; exit 1; }
 	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" $(if $(TABLES),--tables $(TABLES))
 
-# Masks against release 1.2, for the integration notes. The tile's stream
-# must be 1.2's, and so must the block's stream of 1.2 made again here; the
-# layer comparison then lists what the new top changed, and exits 1 on a
-# difference, which is the expected outcome, and 2 on a file it cannot read.
+# The tile's and the block's abstracts keep release 1.3's outline and pins,
+# so the chip's floorplan does not move.
+.PHONY: lef-pins
+lef-pins: $(RELEASE_TILE)/views/polecat_tile.lef $(TILE)/views/polecat_tile.lef $(RELEASE_TOP)/views/polecat_mtp.lef \
+  $(TOP)/views/polecat_mtp.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $(RELEASE_TILE)/views/polecat_tile.lef $(TILE)/views/polecat_tile.lef
+	python3 scripts/lef_pins.py $(RELEASE_TOP)/views/polecat_mtp.lef $(TOP)/views/polecat_mtp.lef
+
+# Masks against release 1.3, whose streams its rebuild checks against their
+# digests. The layer comparison exits 1 on a difference, which is the
+# expected outcome here, and 2 on a file it cannot read.
 .PHONY: masks
-RELEASE_DIGEST := flow/release_1_2.gds_digest
-masks: $(TILE)/final.gds $(TOP)/final.gds $(TOP)/release_1_2.gds $(RELEASE_DIGEST) scripts/gds_digest.py \
-  scripts/gds_layer_diff.py
-	@mkdir -p $(TOP)/reports
-	test "$$(python3 scripts/gds_digest.py $(TILE)/final.gds | cut -d' ' -f1)" = "$$(grep polecat_tile $(RELEASE_DIGEST) | cut -d' ' -f1)" \
-	  || { echo "masks: the tile's stream is no longer release 1.2's"; exit 1; }
-	@echo "masks: the tile's stream is release 1.2's"
-	test "$$(python3 scripts/gds_digest.py $(TOP)/release_1_2.gds | cut -d' ' -f1)" = "$$(grep polecat_mtp $(RELEASE_DIGEST) | cut -d' ' -f1)" \
-	  || { echo "masks: the block's stream of release 1.2 did not come out as released"; exit 1; }
-	@echo "masks: the block's stream of release 1.2 made again as released"
-	python3 scripts/gds_layer_diff.py $(TOP)/release_1_2.gds $(TOP)/final.gds > $(TOP)/reports/masks.txt; \
+masks: $(TILE)/final.gds $(TOP)/final.gds $(RELEASE_TILE)/final.gds $(RELEASE_TOP)/final.gds scripts/gds_layer_diff.py
+	@mkdir -p $(TILE)/reports $(TOP)/reports
+	python3 scripts/gds_layer_diff.py $(RELEASE_TILE)/final.gds $(TILE)/final.gds > $(TILE)/reports/masks.txt; \
+	  test $$? -le 1 || exit 1
+	@echo "== $(TILE)"; cat $(TILE)/reports/masks.txt
+	python3 scripts/gds_layer_diff.py $(RELEASE_TOP)/final.gds $(TOP)/final.gds > $(TOP)/reports/masks.txt; \
 	  test $$? -le 1 || exit 1
 	@echo "== $(TOP)"; cat $(TOP)/reports/masks.txt

@@ -56,29 +56,14 @@ $(TOP)/stamps/global_place: $(TOP)/spares.odb flow/top_global_place.tcl $(TOP_LA
 $(TOP)/global_place.odb: $(TOP)/stamps/global_place
 	$(call layout,polecat_mtp,flow/top_global_place.tcl,$(TOP)/logs/global_place.log)
 
-# the released tile's chain lengths set the share of the top's flip-flops
-# ahead of each
-$(TILE)/reports/scan_chains.txt: $(TILE)/base.odb
+# the tile's chain lengths set the share of the top's flip-flops ahead of each
+$(TILE)/reports/scan_chains.txt: $(TILE)/scan_stitch.odb
 	@test -s $@
-# Release 1.2's chains, traced in its routed top, which the stitch keeps so
-# that the block's scan patterns stay valid
-SCAN_ORDER := $(TOP)/reports/release_1_2_scan_order.txt
-$(TOP)/stamps/scan_order: $(BASE_TOP)/final.odb $(BASE_TOP)/reports/scan_chains.txt \
-  $(TILE)/netlist/final_scan_chains.txt scripts/scan_chains.tcl FORCE
-	$(stamp)
-$(SCAN_ORDER): private export CHECK_DB := $(BASE_TOP)/final.odb
-$(SCAN_ORDER): private export CHECK_REPORT := $(TOP)/reports/release_1_2_scan_chains.txt
-$(SCAN_ORDER): private export TILE_CHAIN_REPORT := $(TILE)/netlist/final_scan_chains.txt
-$(SCAN_ORDER): private export STITCH_REPORT := $(BASE_TOP)/reports/scan_chains.txt
-$(SCAN_ORDER): private export SCAN_ORDER_REPORT := $(SCAN_ORDER)
-$(SCAN_ORDER): $(TOP)/stamps/scan_order
-	$(call layout,polecat_mtp,scripts/scan_chains.tcl,$(TOP)/logs/release_1_2_scan_order.log)
 
 $(TOP)/stamps/scan_stitch: $(TOP)/global_place.odb flow/top_scan_stitch.tcl $(TILE)/reports/scan_chains.txt \
-  $(SCAN_ORDER) $(TOP_LAYOUT) FORCE
+  $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/scan_stitch.odb: export TILE_SCAN_REPORT := $(TILE)/reports/scan_chains.txt
-$(TOP)/scan_stitch.odb: private export SCAN_ORDER_REFERENCE := $(SCAN_ORDER)
 $(TOP)/scan_stitch.odb: $(TOP)/stamps/scan_stitch
 	$(call layout,polecat_mtp,flow/top_scan_stitch.tcl,$(TOP)/logs/scan_stitch.log)
 	@cat $(TOP)/reports/scan_chains.txt
@@ -103,7 +88,7 @@ $(TOP)/reports/cells.txt: $(TOP)/stamps/cells
 # Added cells of the top by cause, from the stage each first appears in, and
 # the top's own power by class with TOP_POWER_TSV, sign-off's power table of
 # every instance. TOP_SPLIT_DB_DIR can name another build's stage databases,
-# such as $(BASE_TOP), which make cannot see, so the split runs every time.
+# such as a release build's, which make cannot see, so the split runs every time.
 TOP_SPLIT_DB_DIR ?= $(TOP)
 TOP_POWER_TSV ?=
 TOP_STAGES := floorplan scan power_grid spares global_place scan_stitch placed clock_tree post_cts global_route \
@@ -168,7 +153,7 @@ $(TOP)/route.odb: $(TOP)/stamps/detail_route
 	@grep -h "^routing:" $(TOP)/logs/detail_route.log
 
 # repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set
-ECO_CHANGE_TOP ?= flow/top_eco_change.tcl
+ECO_CHANGE_TOP ?=
 $(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/eco.odb: export ECO_CHANGE := $(ECO_CHANGE_TOP)
@@ -263,5 +248,5 @@ $(TOP)/reports/%.png:
 # whole run once the tile's own whole run has passed
 signoff-quick-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
 	signoff run signoff/polecat_mtp.toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff/top_quick
-signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
+signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml $(TOP)/release_1_3.v
 	signoff run signoff/polecat_mtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -240,52 +240,6 @@ foreach consumer [lsort -real -index 1 [lsort -integer -index 0 $consumers]] {
 }
 set band(reg_clk) $flops(reg_clk)
 
-# With a reference order, each chain takes its flip-flops in the order of
-# a released layout's chain, so that the block keeps its scan patterns.
-set reference_order [dict create]
-if {[info exists ::env(SCAN_ORDER_REFERENCE)] && $::env(SCAN_ORDER_REFERENCE) ne ""} {
-  set channel [open $::env(SCAN_ORDER_REFERENCE)]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^chain (\d+) (.+)$} $line -> chain names]} {
-      error "unread line in $::env(SCAN_ORDER_REFERENCE): $line"
-    }
-    set members {}
-    foreach name [split $names " "] {
-      if {[string match u_tile_*/scan_in* $name]} {
-        if {[llength $members]} {
-          error "$::env(SCAN_ORDER_REFERENCE): chain $chain has flip-flops ahead of its tile"
-        }
-        continue
-      }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} {
-        error "$::env(SCAN_ORDER_REFERENCE): chain $chain names $name, which is no scan flip-flop here"
-      }
-      lappend members $inst
-    }
-    dict set reference_order $chain $members
-  }
-  close $channel
-  set referenced {}
-  dict for {chain members} $reference_order {
-    foreach inst $members {
-      lappend referenced [$inst getName]
-    }
-  }
-  set present {}
-  foreach clock [array names flops] {
-    foreach flop $flops($clock) {
-      lappend present [[lindex $flop 0] getName]
-    }
-  }
-  if {[lsort $referenced] ne [lsort $present]} {
-    error "$::env(SCAN_ORDER_REFERENCE) holds [llength $referenced] flip-flops and the layout [llength $present], not the same"
-  }
-  foreach chain [array names share] {
-    set share($chain) [llength [dict get $reference_order $chain]]
-  }
-}
-
 # Chains by place. Chain 32 and the reg_clk chain start beside their scan
 # input pins in the middle of the east edge, climb the east half of their
 # band's upper part, come down its west half and the west half of the lower
@@ -439,11 +393,7 @@ set report_lines [dict create]
 foreach {chain clock} $scan_chains {
   set members [expr {$clock eq "clk" ? $band($chain) : $band(reg_clk)}]
   set pin_y [um [lindex [[$block findBTerm "scan_out\[$chain\]"] getFirstPinLocation] 2]]
-  if {[dict size $reference_order]} {
-    set order [dict get $reference_order $chain]
-  } else {
-    set order [move_synchroniser [loop_order $members $pin_y]]
-  }
+  set order [move_synchroniser [loop_order $members $pin_y]]
   lassign [stitch $order [port_net $block "scan_in\[$chain\]"]] previous wire
 
   set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -493,11 +443,7 @@ foreach entry $tile_chains {
     if {[$from_tile getName] eq [$bterm getName]} {
       $from_tile rename "${tile_name}_scan_out_${tile_chain}"
     }
-    if {[dict size $reference_order]} {
-      set order [dict get $reference_order $chain]
-    } else {
-      set order [move_synchroniser [lreverse [gap_order $band($chain) $gap]]]
-    }
+    set order [move_synchroniser [lreverse [gap_order $band($chain) $gap]]]
     lassign [stitch $order $from_tile] previous wire
     $bterm connect [tail_buffer [lindex $order end] $previous "scan_out_buffer_$chain"]
   }

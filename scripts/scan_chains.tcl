@@ -140,7 +140,6 @@ if {$tile_chain_count > $chain_count} {
 
 # each chain from its scan input to its scan output
 set on_chains [dict create]
-set order [dict create]
 set lengths [dict create]
 set owns [dict create]
 set behinds [dict create]
@@ -172,7 +171,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set name [stage_name $kind $object]
-    dict lappend order $chain $name
     if {[dict exists $on_chains $name]} {
       error "scan chains: $name is reached twice, on chain [dict get $on_chains $name] and on chain $chain"
     }
@@ -247,9 +245,6 @@ if {$stitched != $scan_flops} {
 # The stitching's own report must give the same lengths for the chains it
 # stitched, and it must name every chain of the block's own flip-flops.
 set flow_report $::env(BUILD_DIR)/reports/scan_chains.txt
-if {[info exists ::env(STITCH_REPORT)]} {
-  set flow_report $::env(STITCH_REPORT)
-}
 if {![file readable $flow_report]} {
   error "scan chains: cannot read $flow_report"
 }
@@ -303,13 +298,4 @@ if {[llength $tiles]} {
   puts "scan chains: $stitched of $scan_flops scan flip-flops on $chain_count chains, $tile_chain_count of them through [llength $tiles] tiles"
 } else {
   puts "scan chains: $stitched of $scan_flops scan flip-flops on $chain_count chains"
-}
-
-# the order of every chain, for a later layout that keeps the same chains
-if {[info exists ::env(SCAN_ORDER_REPORT)]} {
-  set channel [open $::env(SCAN_ORDER_REPORT) w]
-  dict for {chain names} $order {
-    puts $channel "chain $chain [join $names { }]"
-  }
-  close $channel
 }
