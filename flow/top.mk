@@ -128,8 +128,12 @@ route-top: $(TOP)/route.odb
 eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 
-$(TOP)/stamps/clock_tree: $(TOP)/placed.odb flow/top_clock_tree.tcl $(TOP_LAYOUT) FORCE
+# The column's registers are centred in the tiles' window, whose width is
+# the tile's own skew at SS from its clock report.
+$(TOP)/stamps/clock_tree: $(TOP)/placed.odb flow/top_clock_tree.tcl flow/top_scan_restitch.tcl flow/top_clock_balance.tcl \
+  $(TILE)/reports/clock_ss.txt $(TOP_LAYOUT) FORCE
 	$(stamp)
+$(TOP)/clock_tree.odb $(TOP)/eco.odb: export TILE_CLOCK_REPORT := $(TILE)/reports/clock_ss.txt
 $(TOP)/clock_tree.odb: $(TOP)/stamps/clock_tree
 	$(call layout,polecat_mtp,flow/top_clock_tree.tcl,$(TOP)/logs/clock_tree.log)
 	@cat $(TOP)/reports/clock_tree.txt
@@ -154,7 +158,8 @@ $(TOP)/route.odb: $(TOP)/stamps/detail_route
 
 # repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set
 ECO_CHANGE_TOP ?=
-$(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
+$(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl flow/top_clock_balance.tcl $(TILE)/reports/clock_ss.txt \
+  scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/eco.odb: export ECO_CHANGE := $(ECO_CHANGE_TOP)
 $(TOP)/eco.odb: $(TOP)/stamps/eco
@@ -248,5 +253,5 @@ $(TOP)/reports/%.png:
 # whole run once the tile's own whole run has passed
 signoff-quick-top: $(TOP)/final.gds $(TOP)/bump_sources.toml
 	signoff run signoff/polecat_mtp.toml --only slack,electrical,clocks,placement,routing --out $(BUILD)/signoff/top_quick
-signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml $(TOP)/release_1_3.v
+signoff-top: $(TOP)/final.gds $(TOP)/bump_sources.toml $(TOP)/release_1_3.def
 	signoff run signoff/polecat_mtp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -32,6 +32,7 @@ foreach tile [tile_instances] {
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+source [file join [file dirname [info script]] top_scan_restitch.tcl]
 
 # The tree step ties constant pins anew, and the tie cells that placement
 # gave them are left without a load.
@@ -121,7 +122,7 @@ set root [lindex $trunk 0]
 set trunk_delays {}
 for {set stage 0} {$stage < $clock_trunk_delays} {incr stage} {
   set before [expr {$stage ? [lindex $trunk_delays end] : $root}]
-  lappend trunk_delays [trunk_buffer $clock_delay_buffer [get_pins [$before getName]/A] \
+  lappend trunk_delays [trunk_buffer $clock_trunk_delay_buffer [get_pins [$before getName]/A] \
     [um [[$before getBBox] yMin]] tile_clock_delay_$stage]
 }
 lappend trunk {*}$trunk_delays
@@ -134,7 +135,7 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 
-# delay buffers ahead of the column's tree, as long as each brings it nearer
+# delay chain ahead of the column's tree
 set column_root {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal] && [$iterm getInst] ni [concat $root $trunk_delays]} {
@@ -147,14 +148,14 @@ if {[llength $column_root] != 1} {
 set column_root [lindex $column_root 0]
 set offset [balance]
 if {$offset > $clock_column_late_limit} {
-  error [format "the column's tree ends %.1f ps after the tiles' registers, over %.1f ps: the trunk needs another delay stage" \
+  error [format "the column's registers centre %.1f ps after the tiles', over %.1f ps: the trunk needs another delay stage" \
     $offset $clock_column_late_limit]
 }
-set delays [add_column_delays $column_root column_clock_delay {estimate_parasitics -placement}]
+set delays [match_column $column_root column_clock_delay {estimate_parasitics -placement}]
+detailed_placement
 foreach inst $delays {
   $inst setPlacementStatus FIRM
 }
-detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -164,15 +165,21 @@ set pin_arrivals [lsort -real [lmap entry $tiles {lindex $entry 0}]]
 set pin_slew [mean [lmap entry $tiles {lindex $entry 1}]]
 set insertion [liberty_insertion $tile_lib $pin_slew]
 set column [lsort -real [column_arrivals]]
+lassign [tile_window] tile_earliest tile_latest
 set report [open $build/reports/clock_tree.txt w]
 puts $report [format "tile_pin_arrival_ps %.1f to %.1f" [lindex $pin_arrivals 0] [lindex $pin_arrivals end]]
 puts $report [format "tile_pin_spread_ps %.1f" [expr {[lindex $pin_arrivals end] - [lindex $pin_arrivals 0]}]]
 puts $report [format "tile_pin_slew_ps %.1f" $pin_slew]
-puts $report [format "tile_liberty_insertion_ps %.1f" $insertion]
-puts $report [format "tile_registers_ps %.1f" [expr {[mean $pin_arrivals] + $insertion}]]
-puts $report [format "column_registers_ps %.1f to %.1f, mean %.1f" [lindex $column 0] [lindex $column end] [mean $column]]
+puts $report [format "tile_liberty_insertion_ps %.1f, derated %.1f" $insertion [expr {[late_derate] * $insertion}]]
+puts $report [format "tile_registers_ps %.1f to %.1f" $tile_earliest $tile_latest]
+puts $report [format "column_registers_ps %.1f to %.1f, mean %.1f, spread %.1f" [lindex $column 0] [lindex $column end] \
+  [mean $column] [expr {[lindex $column end] - [lindex $column 0]}]]
+puts $report [format "block_registers_ps %.1f to %.1f, skew %.1f" [expr {min([lindex $column 0], $tile_earliest)}] \
+  [expr {max([lindex $column end], $tile_latest)}] \
+  [expr {max([lindex $column end], $tile_latest) - min([lindex $column 0], $tile_earliest)}]]
 puts $report [format "trunk_delay_buffers %d" [llength $trunk_delays]]
-puts $report [format "column_delay_buffers %d, column's latest less tiles' latest %.1f ps" [llength $delays] [balance]]
+puts $report [format "column_delay_buffers %d (%s), column's centre less tiles' centre %.1f ps" [llength $delays] \
+  [join [lmap inst $delays {[$inst getMaster] getName}]] [balance]]
 close $report
 if {[lindex $pin_arrivals end] > $top_insertion_limit} {
   error [format "the tiles' clock pins are reached after %.1f ps, over %d ps" [lindex $pin_arrivals end] $top_insertion_limit]

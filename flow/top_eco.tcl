@@ -57,8 +57,10 @@ set timing_before [extracted_timing $build/eco.spef]
 puts [timing_line before $timing_before]
 
 # The column's tree against the tiles' registers once more, on the
-# extracted wires: the clock tree stage balanced them on estimates, which
-# left the column up to 15 ps early.
+# extracted wires, where the column ended up to 15 ps from where the clock
+# tree stage put it on estimates. Every stage of the chain is chosen anew,
+# and a stage is added or removed only where the chain's range falls short.
+# The new cells are placed and their nets routed with the repairs.
 global_route -start_incremental
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 set block [ord::get_db_block]
@@ -72,12 +74,19 @@ foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
 if {[llength $column_head] != 1} {
   error "eco: the $clock_port net drives [llength $column_head] cells beside the trunk, not the head of the column's tree"
 }
-set column_delays {}
-if {$column_offset < -$clock_column_early_limit} {
-  set column_delays [add_column_delays [lindex $column_head 0] column_clock_delay_eco {} 0]
+set column_head [lindex $column_head 0]
+set column_delays [lindex [column_chain $column_head column_clock_delay] 0]
+if {abs($column_offset) > $clock_column_tolerance} {
+  set column_delays [match_column $column_head column_clock_delay {}]
+  foreach inst $column_delays {
+    $inst setPlacementStatus PLACED
+  }
 }
-puts [format "eco clock: the column's latest register less the tiles' latest %.1f ps before and %.1f ps after, %d delay buffers added" \
-  $column_offset [balance] [llength $column_delays]]
+lassign [column_window] column_earliest column_latest
+lassign [tile_window] tile_earliest tile_latest
+puts [format "eco clock: the column's centre less the tiles' centre %.1f ps before and %.1f ps after, %d delay stages (%s), column %.1f to %.1f ps, tiles %.1f to %.1f ps" \
+  $column_offset [balance] [llength $column_delays] [join [lmap inst $column_delays {[$inst getMaster] getName}]] \
+  $column_earliest $column_latest $tile_earliest $tile_latest]
 
 # edits of a later change, then repair on the extracted wires
 set change $::env(ECO_CHANGE)

@@ -115,11 +115,28 @@ set clock_max_skew 20
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 # The trunk to the tile pins takes a fixed delay stage, which keeps the
 # column's tree ahead of the tiles' registers for any stitch, so that only
-# the column's branch is delayed to match.
+# the column's branch is delayed to match. A BUFx4 in LVT leaves the column
+# about 40 ps to take, where two stages of delay cells reach any delay in
+# steps under 1 ps. With a BUFx2 in SLVT it needed 24 ps, under the 26 ps
+# of the two fastest stages.
 set clock_trunk_delays 1
+set clock_trunk_delay_buffer BUFx4_ASAP7_75t_L
 set clock_column_late_limit 3
-set clock_column_early_limit 3
-set clock_delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# The column's branch is matched by a chain of delay cells whose masters are
+# all chosen anew at each balance, so that the chain's delay moves in steps
+# of about 1 ps. The tile's view gives only its latest register; how far its
+# earliest lies ahead at SS with derates is the tile's own skew, which
+# top_clock_balance.tcl reads from the tile's clock report, so that the
+# column can be centred in the tiles' window.
+set clock_column_stages 2
+set clock_column_tolerance 1.0
+set clock_delay_cells {}
+foreach delay_size {2 3 4 4f 5 6f} {
+  foreach delay_vt {R L SL} {
+    lappend clock_delay_cells BUFx${delay_size}_ASAP7_75t_$delay_vt
+  }
+}
 set top_insertion_limit 245
 set block_insertion_limit 595
 set tile_insertion_limit 350
