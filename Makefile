@@ -278,7 +278,7 @@ signoff-quick-tile: $(TILE)/final.gds
 	signoff run signoff/polecat_tile.toml --only slack,electrical,clocks --out $(BUILD)/signoff/tile_quick
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff-tile: $(TILE)/final.gds $(TILE_VIEWS) $(TILE)/release_1_3.v
+signoff-tile: $(TILE)/final.gds $(TILE_VIEWS) $(TILE)/release_1_3.def
 	signoff run signoff/polecat_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # top, with the tiles as black boxes

@@ -1,8 +1,8 @@
 # Included by the Makefile, whose BUILD, TILE, TOP and stamp it uses.
 
-# Release 1.3 is rebuilt by its own commit for two things only: its netlists,
-# where both levels' frozen checks start, and its streams, with which the
-# masks are compared. Its streams must come out as released, by their digests
+# Release 1.3 is rebuilt by its own commit for two things only: its routed
+# designs, where both levels' frozen checks start, and its streams, with which
+# the masks are compared. Its streams must come out as released, by their digests
 # without time stamps (flow/release_1_3.digest, written by scripts/gds_digest.py
 # from the release run's streams).
 RELEASE_COMMIT := b1f7481
@@ -35,14 +35,14 @@ $(RELEASE)/checked: $(BUILD)/stamps/release_1_3
 	@echo "release 1.3: rebuilt from $(RELEASE_COMMIT), streams as released"
 	touch $@
 
-$(RELEASE_TILE)/views/polecat_tile.v $(RELEASE_TILE)/views/polecat_tile.lef $(RELEASE_TILE)/final.gds \
-  $(RELEASE_TOP)/views/polecat_mtp.v $(RELEASE_TOP)/views/polecat_mtp.lef $(RELEASE_TOP)/final.gds: $(RELEASE)/checked
+$(RELEASE_TILE)/final.def $(RELEASE_TILE)/views/polecat_tile.lef $(RELEASE_TILE)/final.gds \
+  $(RELEASE_TOP)/final.def $(RELEASE_TOP)/views/polecat_mtp.lef $(RELEASE_TOP)/final.gds: $(RELEASE)/checked
 	@test -s $@
 
-# the netlists where the frozen checks start
-$(TILE)/release_1_3.v: $(RELEASE_TILE)/views/polecat_tile.v
+# the routed designs where the frozen checks start
+$(TILE)/release_1_3.def: $(RELEASE_TILE)/final.def
 	@mkdir -p $(@D)
 	cp $< $@
-$(TOP)/release_1_3.v: $(RELEASE_TOP)/views/polecat_mtp.v
+$(TOP)/release_1_3.def: $(RELEASE_TOP)/final.def
 	@mkdir -p $(@D)
 	cp $< $@

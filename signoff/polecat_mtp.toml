@@ -7,13 +7,16 @@ synth = "build/polecat_mtp/synth/polecat_mtp.v"
 def = "build/polecat_mtp/final.def"
 gds = "build/polecat_mtp/final.gds"
 
-# The top is placed and routed anew on release 1.2's tiles, from the same
-# netlist of synthesis, so its ports and logic stay release 1.2's.
+# The top is placed and routed anew on the new tiles, from a new synthesis of
+# the same RTL, with its scan chains stitched anew by place and clock leaf.
+# Its ports, pin shapes, pin order and outline stay release 1.3's. Its logic
+# is not kept: the new chains change the scan input of every chained
+# register, and this check's structural rule counted 4,441 changes against
+# release 1.3 (scratch build s7); the function is shown by equiv and rtl.
 [frozen]
-start = "build/polecat_mtp/base.v"
-keep = ["ports", "logic"]
-except = ["u_cfg_bus.access_rdata[9]", "u_cfg_bus.access_rdata[20]", "u_cfg_bus.access_rdata[26]", "u_top_regs.u_crossings.count[*]"]
-reason = "release 1.3 places and routes the top anew for power and area, on the tiles of release 1.2 and the same RTL; the layout, the clock tree and the buffering change, while the ports and the logic must not. Release 1.2's netlist carries gates that release 1.1's setup repair rebuilt, and the new layout, placed from the synthesised netlist with no logic rebuilt, keeps the synthesised gates there, so the logic of these 19 registers differs in form; the equivalence check proves them equal to the RTL"
+start = "build/polecat_mtp/release_1_3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 lays out the top anew on the rebuilt tiles with new scan chains; the chip keeps the block's ports, pins and outline, and the logic is proved equal to the RTL by equiv and rtl rather than kept in form"
 
 [[mode]]
 name = "func"

@@ -6,11 +6,15 @@ synth = "build/polecat_tile/synth/polecat_tile.v"
 def = "build/polecat_tile/final.def"
 gds = "build/polecat_tile/final.gds"
 
-# release 1.1's routed tile, to which only the status bit's wires are added
+# The tile is built anew from the RTL for power, so its netlist, layout and
+# clock tree change. Its ports, pin shapes, pin order and outline stay release
+# 1.3's. Its logic is not kept: a new synthesis of the same RTL differs from
+# release 1.3's netlist in 6,907 registers by this check's structural rule
+# (scratch build s7), and its function is shown by equiv and rtl instead.
 [frozen]
-start = "build/polecat_tile/base.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the status bit of release 1.2 is made in metal alone from the spare cells of release 1.1's layout"
+start = "build/polecat_tile/release_1_3.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.4 rebuilds the tile from the RTL with new clock gates to cut its power at the workload; the chip keeps the tile's ports, pins and outline, and the logic is proved equal to the RTL by equiv and rtl rather than kept in form"
 
 [[mode]]
 name = "func"
