@@ -103,8 +103,15 @@ proc changed_wires {before after touched} {
 # cell is held FIRM for detailed placement and then given its status back.
 proc place_changed_cells {free} {
   set movable [dict create]
+  set block [ord::get_db_block]
   foreach name $free {
     dict set movable $name 1
+    # a cell that an earlier stage fixed and repair has now resized must be
+    # free to move, or it keeps its place and overlaps its grown neighbour
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -113,7 +120,7 @@ proc place_changed_cells {free} {
       lappend held $inst
     }
   }
-  set failed [catch {detailed_placement} result options]
+  set failed [catch {detailed_placement; check_placement -verbose} result options]
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
