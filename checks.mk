@@ -162,8 +162,10 @@ ir-sum:
 	python3 scripts/ir_sum.py $(BUILD)/signoff/polecat_tile/report.json $(BUILD)/signoff/polecat_mtp/report.json
 
 # Every level to GDS with its views, the sign-off command on each with its
-# figures recorded, then the project's own checks. Each step runs whatever
-# the others gave, and its time is printed.
+# figures recorded (or, with SIGNOFF_STEP_ARGS=--release, judged against the
+# recorded ones with the release bars), then the project's own checks. Each
+# step runs whatever the others gave, and its time is printed.
+SIGNOFF_STEP_ARGS ?= --record
 SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top lef-pins reports-tile cells-top flat-timing-top \
   shift-endpoints-tile shift-endpoints-top ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
@@ -171,7 +173,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIGNOFF_ARGS=--record $$step; then \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SIGNOFF_ARGS="$(SIGNOFF_STEP_ARGS)" $$step; then \
 	    echo "=== $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "=== $$step FAILED in $$(( $$(date +%s) - start )) s"; \
