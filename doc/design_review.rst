@@ -210,3 +210,18 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
      - minor
      - The trunk to the tile pins is built by construction, a BUFx16f root in the strip at the middle channel behind one fixed BUFx2 delay stage, a BUFx16f for each half of the rows and a BUFx12f for each row of pins, and no balancing step puts a cell on it. The column's branch alone takes delay. Stitched anew by place with bands of 8 and 12 um in two scratch builds of the release commit, the tile pins came at 148.8 to 149.6 ps and 146.4 to 147.2 ps at SS in flat timing, against 147.5 to 148.2 ps in the release run, each within 1.4 ps of its release figure, and within 0.1 ps of it at the clock tree stage. The eight pins lie within 0.7 ps of each other in the release. The block's skew in the two re-stitched builds was 24.9 and 31.0 ps, over the 20 ps goal that the release meets, since the ECO stage's balance moves the column in steps of one delay cell and the column's own registers spread further on the extracted wires there; that stays listed in the README.
      - ``flow/top_clock_tree.tcl`` (stops if a pin is over the limit or the pins spread over 5 ps); ``runs/scan_balance.rst``, ``runs/top_recovery.rst``
+   * - N22
+     - A mutant of ``rtl/cfg_bus.sv`` with ``access_valid`` stuck at 1 survived ``make signoff``'s run at the top in release 1.3: no bench run tells a bus that loads its address register on every cycle from one that loads it only on an access.
+     - minor
+     - None in the design. A unit test at ``cfg_bus``'s own ports drives every region's reads and writes, checks routing, fields, acknowledge timing and read data, and changes the access fields under a tile read, which the mutant then passes on to the tile. It passes on the RTL (1,231 checks) and fails on the mutant at that check, and both runs are CI steps.
+     - ``tb/unit/cfg_bus_unit_tb.sv`` (``make unit-cfg-bus``, ``make unit-cfg-bus-mutant``)
+   * - N23
+     - The block's skew of 15.6 ps in release 1.3 was met by the release's layout and not by construction: stitched anew with bands of 8 and 12 um, the same flow gave 24.9 and 31.0 ps, since the ECO stage moved the column in steps of one delay cell.
+     - minor
+     - The column's delay is a chain of two stages whose masters are chosen anew from 18 buffers at the clock tree stage and on the extracted wires, in steps under 1 ps, and the column is centred in the tiles' window, whose width is read from the tile's clock report. Stitched with bands of 4, 8 and 12 um on the new tile, the block's skew at SS in flat timing was 16.8, 16.2 and 31.8 ps and the tile pins spread 1.0, 0.9 and 0.8 ps. The balance held in all three; the 12 um build misses the 20 ps goal by its column's own tree, whose upper nets reach 54 to 61 ps of slew on the extracted wires, and that stays listed in the README.
+     - ``runs/block_skew.rst``; ``make flat-timing-top``; ``runs/release_1_4.rst``
+   * - N24
+     - The top's scan chains of release 1.3, kept from release 1.2 for its scan patterns, ran 20.8 mm against 13.2 mm, and 1,380 ``SI`` pins took a hold buffer.
+     - minor
+     - The top's chains are stitched by place again and then reordered leaf by leaf after the clock tree (``flow/top_scan_restitch.tcl``), since the tiles and the block's patterns are new. By the stitch's own measure the chains run 8.8 mm after the stitch by place; the reorder, which keeps every chain's members, ends and length, lengthens them to 12.8 mm by its own measure (9.3 mm before it by that measure), and 4,386 of the 4,816 hops stay within one clock leaf, against 3,032. 276 ``SI`` pins take a hold buffer (230 of the top's flip-flops, 46 of spare ones).
+     - ``reports/scan_chains.txt`` and ``reports/scan_restitch.txt`` of the top; ``make top-split``; ``make scan-check-top``; ``runs/release_1_4.rst``

@@ -60,3 +60,38 @@ The registers that placement draws west of the column go to its west edge, so th
 The trunk to the tile pins is fixed, and only the column's branch takes delay, until its latest register ends with the tiles' latest by the tile's Liberty, first at the clock tree stage and again on the extracted wires in the ECO stage, which added one BUFx2 there.
 In flat timing of the release build at SS in functional mode, the block's skew is 15.6 ps: the earliest register is a tile's (281.6 ps), the latest one of the column's (297.2 ps, ``u_top_regs.chip_number[0]``), and the tile pins are reached at 147.5 to 148.2 ps, against 167.2 to 168.2 ps in release 1.2.
 At FF it is 18.1 ps and at TT 15.6 ps.
+
+Release 1.4
+-----------
+
+Release 1.4 makes the column's delay a chain of two delay stages whose masters are chosen anew, out of six buffer sizes in three flavours, at the clock tree stage and again on the extracted wires of the ECO stage, so that the chain's delay moves in steps under 1 ps.
+The trunk to the tile pins takes one BUFx4 in LVT, which leaves the column about 40 ps to take.
+The column's registers are centred in the tiles' window, whose late end is the insertion that the tile's Liberty gives at the slew on its pin, with the constraints' late derate, and whose width is the tile's own skew at SS from its clock report (15.2 ps for the new tile, the same as each tile's skew in flat timing).
+
+Three builds of the same content, the top stitched with bands of 4 um (as released), 8 um and 12 um, on the new tile (scratch builds s7, w8 and w12), in flat timing at SS in functional mode (``make flat-timing-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band width
+     - Block skew (ps)
+     - Tile pins (ps)
+     - ECO stage: column and tiles on the extracted wires (ps)
+   * - 4 um (s7)
+     - 16.8 (17.2 at FF)
+     - spread 1.0
+     - column 305.2 to 318.5, tiles 304.0 to 320.4
+   * - 8 um (w8)
+     - 16.2
+     - spread 0.9
+     - column 305.3 to 318.7, tiles 304.3 to 320.6
+   * - 12 um (w12)
+     - 31.8
+     - spread 0.8
+     - column 303.8 to 325.4, tiles 305.9 to 322.1
+
+In the 12 um build the centring worked (the column's centre 0.6 ps from the tiles'), but the column's own registers spread over 21.6 ps at the ECO stage and over more in the routed result: the latest register, ``u_cand_merge.buffer[338]``, ends at 336.2 ps behind the clock gate ``u_cand_merge.u_buffer_gate``, whose path from the port runs through ``clkbuf_1_0_0_clk`` and ``clkbuf_2_0_0_clk`` with 60.8 and 53.5 ps of slew at their loads on the final extraction, 19 and 13 ps of wire delay on those two nets alone.
+So the goal of 20 ps holds for two stitches out of three, and the third misses by the column's own tree, not by the balance.
+
+A tighter bound on the top's tree (``clock_max_skew`` 8 ps in place of 20) was tried on all three widths (scratch builds t4, t8 and t12): at 4 um the column's tree came out so late that the fastest chain left it 9.7 ps behind the tiles' centre and the ECO stage stopped on a scan tree driver it could not size up, and at 12 um the ECO stage's global route overflowed 54 edges. Only the 8 um build finished, with 16.5 ps of block skew in flat timing at SS, against 16.2 ps with the bound of 20 ps, and 514 cells added by its ECO stage against 696. The bound stays at 20 ps.
+A fix of the column's upper tree nets, such as a slew bound for the clock nets or a fixed upper tree like the trunk's, was not tried in this release.

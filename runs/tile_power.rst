@@ -619,3 +619,196 @@ Causes
    * - registers outside the lanes and engines, 3,999 including 3,304 gated, 1.351 mW
      - The gated ones hold on 99% of their clocked cycles, so their power is small already.
      - The ungated ones (``u_rank`` 186, scheduler 192, ``u_regs`` 98 and the tile's port registers) would save at most 1.188 mW together (5.744 mW for every ungated register less the lanes' and engines' 4.556 mW).
+
+Plan
+----
+
+Release 1.4 rebuilds the tile from its RTL with the current flow, so every class above is made anew and each fix below is judged against a new base: the current flow and RTL before any change of this release, built in the checkout's own build folder (s0 below), which drew 13.038 mW at TT with +37.7 ps of setup slack at SS and +14.6 ps of hold slack (``signoff run --only power`` and ``--only timing``, each in its own ``--out``).
+Each row gives the cause from the split above, the fix, the saving that the split's arithmetic allows and the cost in slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cause
+     - Fix
+     - Expected saving
+     - Cost
+   * - momentum lane registers, 1,420
+     - Clocked on every cycle, holding on 89.6% of them; 2.11 mW of clock power.
+     - Nine stage clock gates in each lane, opened by a load token that the scheduler starts with a chain's first lookup and each stage passes on (``rtl/momentum_unit.sv``, ``rtl/chain_sched.sv``).
+     - At most 0.896 x 2.11 = 1.89 mW, less the gates' own power and the flip-flops' internal power from their ``D`` pins, which a gate does not remove; the lanes' clock pin share alone is 0.70 x 2.11, so about 0.8 to 1.5 mW.
+     - One gate's setup on the token path, inside the lane, and a few ps of extra insertion behind each gate.
+   * - other holding registers, 3,999 of which 695 ungated
+     - The tile's port registers, the ranking's stage, alive mask and word, the store's crossing, the queue's dropped number and the register file's counters and read data load under a known condition but are clocked on every cycle.
+     - Eleven gates whose enables are the RTL's own load conditions.
+     - At most 1.188 mW by the split; the groups gated hold about 455 flip-flops, so about half of it.
+     - Each enable is a registered or shallow signal; placement showed -15.9 ps at two endpoints, repaired after the clock tree.
+   * - hold buffers, 2,732
+     - BUFx2 and BUFx4 of about 17 ps each pad every short path, hold repair on global route estimates adds cells that the extracted wires do not need, and scan hops that cross between leaves need a cell in 54% of cases against 6% within a leaf (scratch build s4).
+     - The kit's HB3 and HB4 delay cells alone for hold repair, design and hold repair only on the extracted wires, and the tile's chains stitched again leaf by leaf after the clock tree (``flow/scan_restitch.tcl``).
+     - 0.1 mW of power at most; the aim is the cells: about 430 fewer from the global route stage and half the scan hold cells.
+     - The longer chain wire (scan hops within a leaf go back and forth) draws power only in shift.
+   * - clock tree leaves, 152 BUFx12f
+     - The tree builder is given BUFx12f alone, and 27 leaves drive ten pins or fewer.
+     - A tree with other buffer lists and flavours.
+     - 0.62 mW at most from clustering, and a share of the leaves' 0.902 mW internal power from smaller or slower buffers.
+     - Insertion and skew, which the tile's limits bound.
+   * - drive strength and threshold
+     - 57.9% of the power is in x1 cells, nearly all the flip-flops; SLVT cells are 8.8% of the function cells.
+     - Not taken: the flip-flops are already x1, and the SLVT share is the setup repair's, where the slack is spent.
+     - none planned
+     - none
+
+Attempts
+--------
+
+Every build is a scratch build of the working tree on four threads, measured with ``signoff run signoff/polecat_tile.toml --only power`` (and ``--only timing``) in its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change against the one before
+     - Tile power (mW)
+     - Setup, hold at SS (ps)
+     - Taken
+   * - s0
+     - new base: current flow and RTL, no change of this release
+     - 13.038
+     - +37.7, +14.6
+     - base
+   * - s1
+     - lane clock gates
+     - 12.232
+     - not measured
+     - yes
+   * - s2
+     - s1 with the clock tree's buffers in RVT
+     - 12.504
+     - not measured
+     - no: 0.272 mW more than s1; the cause was not traced
+   * - s3
+     - s1 with the clock tree's buffers in LVT
+     - 12.213
+     - not measured
+     - no: 0.019 mW, within the run-to-run change of the tree; tree variants tried by hand on the placed tile (buffer lists and leaf sizes) differed by 4% or less in clock power
+   * - s5
+     - s1 with hold repair by delay cells alone and no design or hold repair on global routes
+     - 11.087
+     - not measured
+     - yes
+   * - s6
+     - s5 with the chains stitched again leaf by leaf
+     - 11.068
+     - +35.6, +13.6
+     - yes: 2,757 cells added by layout, 986 hold cells (444 on ``SI``) against 2,119
+   * - s7
+     - s6 with the eleven gates of other holding registers
+     - 10.534
+     - +29.5, +10.4
+     - yes
+
+Release 1.4's tile
+------------------
+
+The same split of the tile that release 1.4 builds, from ``make tile-split`` with the power table and activity of ``signoff run signoff/polecat_tile.toml --only power,timing`` on scratch build s7, whose tile is built from the same RTL and flow as the release commit.
+The classes add up to sign-off's 10.534 mW.
+
+.. list-table:: Tile power by class (mW), release 1.3 and release 1.4
+   :header-rows: 1
+
+   * - Class
+     - 1.3 instances
+     - 1.3 mW
+     - 1.4 instances
+     - 1.4 mW
+     - Change
+   * - registers
+     - 6,871
+     - 6.300
+     - 6,909
+     - 4.532
+     - -1.768
+   * - clock network (buffers)
+     - 201
+     - 2.805
+     - 241
+     - 2.385
+     - -0.420
+   * - clock gates
+     - 133
+     - 0.155
+     - 180
+     - 0.344
+     - +0.189
+   * - combinational logic
+     - 24,152
+     - 2.903
+     - 24,224
+     - 2.787
+     - -0.116
+   * - repair cells
+     - 1,451
+     - 0.358
+     - 1,370
+     - 0.290
+     - -0.068
+   * - hold buffers
+     - 2,732
+     - 0.100
+     - 1,165
+     - 0.040
+     - -0.060
+   * - port and scan buffers
+     - 178
+     - 0.027
+     - 173
+     - 0.031
+     - +0.004
+   * - spare cells
+     - 432
+     - 0.125
+     - 432
+     - 0.125
+     - 0
+   * - total
+     - 
+     - 12.774
+     - 
+     - 10.534
+     - -2.240 (-17.5%)
+
+By unit, the momentum lanes went from their 2.11 mW of clock power alone to 1.516 mW in all, registers, logic and added cells, and each engine draws 1.22 to 1.30 mW.
+The engines' 1,452 registers are still ungated: the split ranks their groups highest among the candidates left (``term_high``, ``bend_high``, ``sum`` and ``bend_low``, 0.13 to 0.15 mW each by its measure, 2.70 mW for all ungated registers together), which is where a later release would look.
+
+The clock network has 241 buffers in six levels (231 BUFx12f and 10 BUFx16f), 227 leaf drivers, 145 of them behind the 180 gates, and 14,812 um of wire, 8.8% of the tile's.
+It draws 2.385 mW, 22.6% of the tile, and with the gates 25.9%.
+Gating split the clock into more subtrees, so 73 leaves now drive ten pins or fewer; the leaves behind the gates run only while their gate is open.
+
+Cells added by the layout flow:
+
+.. code-block:: text
+
+   function cells: synthesis 31,484, routed 34,294, of them 31,315 from synthesis (169 replaced by repairs)
+   routed less synthesised: 2,810 (release 1.3: 4,399)
+
+   added cells by cause     global_place  scan_stitch  placed  clock_tree  post_cts  global_route  eco  total
+   clock tree                                                         241                                 241
+   timing-driven placement           736                                                                  736
+   design repair                                          173                     7             1         181
+   setup repair                                                                 453                       453
+   port buffers                                           169                                             169
+   scan buffers                                     4                                                       4
+   tie cells                                               30                                              30
+   hold buffers                                                                 713             8  444   1165
+   total                             736            4     372         241      1173             9  444   2979
+
+The tile's four chains hold 1,751, 1,751, 1,751 and 1,752 flip-flops after the stitch by leaf (``reports/scan_restitch.txt``): 6,537 of their 7,001 hops stay within one clock leaf, against 3,119 in the stitch by place alone, and their wire grows from 12,321 um to 18,312 um, which toggles only in shift.
+
+Slack spent
+-----------
+
+At the tile, the new base had +37.7 ps of setup slack at SS and +14.6 ps of hold slack; scratch build s7 has +29.5 ps and +10.4 ps, so the recovery spent 8.2 ps of setup slack and 4.2 ps of hold slack. It spent no margin: the constraints' uncertainty and derates and the flow's repair margins (10 ps setup, 15 ps hold) are as in release 1.3.
+Release 1.3's tile had +30.5 ps and +14.0 ps (``README.rst``, release 1.3).
+The flat figures of the block are in ``runs/release_1_4.rst``.
