@@ -157,7 +157,7 @@ $(TOP)/route.odb: $(TOP)/stamps/detail_route
 	@grep -h "^routing:" $(TOP)/logs/detail_route.log
 
 # repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set
-ECO_CHANGE_TOP ?=
+ECO_CHANGE_TOP ?= flow/top_eco_change.tcl
 $(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl flow/top_clock_balance.tcl $(TILE)/reports/clock_ss.txt \
   scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
 	$(stamp)
