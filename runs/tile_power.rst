@@ -713,7 +713,7 @@ Release 1.4's tile
 ------------------
 
 The same split of the tile that release 1.4 builds, from ``make tile-split`` with the power table and activity of ``signoff run signoff/polecat_tile.toml --only power,timing`` on scratch build s7, whose tile is built from the same RTL and flow as the release commit.
-The classes add up to sign-off's 10.534 mW.
+The classes add up to sign-off's 10.534 mW. ``make tile-split`` in the release run of ``505d121`` (``release_1_4.rst``) wrote a report equal to this one line for line.
 
 .. list-table:: Tile power by class (mW), release 1.3 and release 1.4
    :header-rows: 1
