@@ -4,10 +4,42 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
-These notes describe release 1.3, commit ``b1f7481`` (``runs/release_1_3.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+These notes describe release 1.4, commit ``505d121`` (``runs/release_1_4.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
+
+Release 1.4 builds the tile anew from its RTL, with clock gates added for power, and lays out the top anew on the new tiles (``runs/tile_power.rst``, ``runs/release_1_4.rst``).
+
+* New GDS at both levels: every cell of the tile and of the top is placed anew, so the whole mask set changes (tables below).
+* The same LEF pins: the tile's and the block's abstracts keep release 1.3's outline and every pin's layer, shape and place (``make lef-pins``), and sign-off's ``frozen`` check keeps ports, pin shapes, pin order and outline at both levels against release 1.3's routed designs. The chip's floorplan does not move.
+* New Liberty and SPEF at both levels: the tile draws less power and its timing arcs change; the block's clock reaches the tile pins and the registers at new insertions (tables below).
+* New scan patterns: the tile's four chains and the top's 34 are stitched anew, by place and then leaf by leaf along the clock tree, so the block's scan patterns of release 1.3 no longer apply. The chains keep their ports, their count and their balance (each within 5% of the mean), and the scan shift through every chain passes (``make scan-check-top``).
+* The constraints of both modes are unchanged, and so are the power grid, the bump feed points and the ports.
+* The logic is equal to the RTL by sign-off's ``equiv`` and ``rtl`` checks; the tile's RTL gained clock gates, which change no function at the ports.
+
+The tile's layers that differ from release 1.3's GDS (``make masks``, release run of ``505d121``), named by the kit's layer map:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS number
+     - Changed
+   * - Gate, GCut, Active, LIG, LISD, SDT, SLVT, LVT
+     - 7, 10, 11, 16, 17, 88, 97, 98
+     - yes, since every cell is placed anew
+   * - V0, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6
+     - 18, 19, 20, 21, 25, 30, 35, 40, 45, 50, 55, 60
+     - yes
+   * - well, fin, Nselect, Pselect, the boundary, and the pin and label shapes (datatypes 2 and 251 of M1, M2, M4, M5 and M6, and 1/251, 3/251, 235/0)
+     - 1, 2, 12, 13, 100 and those datatypes
+     - no; the tile draws nothing from V6 up
+
+@BLOCKMASKS@
+
+Changes in release 1.3
+----------------------
 
 Release 1.3 changes the block's own layout alone, for power and area (``runs/top_recovery.rst``).
 

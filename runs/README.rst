@@ -267,6 +267,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 3,874 (top's own cells, 60.4 of it spares)
+   * - ``release_1_4``
+     - ``505d121``
+     - tile
+     - clean ``make`` (the tile built anew from its RTL, release 1.3 rebuilt beside it), ``make handoff``, then ``make signoff`` with ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +29.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,820 (66.5 of it spares, all unused)
+   * - ``release_1_4``
+     - ``505d121``
+     - top
+     - clean ``make`` (the top laid out anew on the new tiles), ``make handoff``, then ``make signoff`` with ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +16.3 (flat +22.1)
+     - 0
+     - +16.5 (flat +16.1)
+     - 0
+     - 0
+     - 3,673 (top's own cells, 60.4 of it spares)
 
 Records
 -------
@@ -288,11 +308,13 @@ Records
 * ``spare_cells.rst``: the spare groups of release 1.1, the trials at the top that moved the scan shares behind the tile chains, and the spare check seen to stop a stage.
 * ``release_1_1.rst``: release 1.1 from a clean checkout, the new base with spares and balanced chains, each target beside release 1.0's.
 * ``metal_patch.rst``: the saturation flag made in metal from the tile's spares on release 1.1's layout, with its taps, the spares used and left, and timing before and after.
-* ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile.
+* ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile, and release 1.4's column delay chain in three stitches.
 * ``shift_timing.rst``: shift-mode timing behind the clock gates, the constraint fix and the endpoint check that fails on release 1.1's file.
 * ``release_1_2.rst``: release 1.2 from a clean checkout in one whole run, ``frozen`` on release 1.1's base, each target beside release 1.1's.
 * ``top_recovery.rst``: the top's added cells and own power split by cause for release 1.2, the plan, the scratch builds that judged each fix, and release 1.3 against release 1.2 with the targets missed.
 * ``release_1_3.rst``: release 1.3 from a clean checkout in one whole run, the top placed and routed anew on release 1.2's tiles, ``frozen`` at both levels, each target beside release 1.2's.
+* ``tile_power.rst``: the tile's power of release 1.3 split by class, unit, drive, flavour and cause, the plan with its arithmetic, the scratch builds that judged each fix, and release 1.4's tile after them, with the slack spent.
+* ``release_1_4.rst``: release 1.4 from a clean checkout in one whole run, both levels built anew from this commit, ``frozen`` at both levels against release 1.3, each target beside release 1.3's.
 * ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

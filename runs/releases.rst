@@ -33,3 +33,8 @@ Each release builds from its own commit with ``make``, as its record describes.
      - ``release_1_3.rst``
      - SIGNOFF PASS at both levels, ``frozen`` passed at both
      - release 1.2's tiles; the top placed and routed anew, with its ports, logic and scan chains kept
+   * - 1.4
+     - ``505d121``
+     - ``release_1_4.rst``
+     - SIGNOFF PASS at both levels, ``frozen`` passed at both
+     - new base: the tile built anew from its RTL with new clock gates, and the top laid out anew on it, with new scan chains
