@@ -36,7 +36,7 @@ The tile's layers that differ from release 1.3's GDS (``make masks``, release ru
      - 1, 2, 12, 13, 100 and those datatypes
      - no; the tile draws nothing from V6 up
 
-@BLOCKMASKS@
+The block's own comparison with release 1.3's stream did not finish in the release run (``runs/release_1_4.rst``, Masks), so no list of the block's changed layers is given here. The tiles inside it are the new tile, so every layer of the table above changes in the block too, and the top's own wires differ on M2 to M7; take the block's GDS as a new full mask set.
 
 Changes in release 1.3
 ----------------------

@@ -40,8 +40,8 @@ The figures that the ``record`` check compares with, in ``runs/signoff.csv``, we
      - passed, every step: sign-off of the tile (944 s) and of the top (1,552 s), the floorplan checks, ``lef-pins``, the cell reports, flat timing, the shift endpoint checks of both levels, the IR sum, the reset check and the scan shift through the tile's 4 chains and the block's 34
      - 2,615
    * - ``make masks``
-     - the tile: 20 layers differ; the block: see Masks
-     - see Masks
+     - the tile: passed, 20 layers differ; the block: stopped by hand without a result after 77 minutes (14:58 to 16:15 UTC), so the step did not pass
+     - about 1,600 for the tile
    * - ``make images-tile images-top`` and ``make tile-split``
      - failed at first on a stamp file that the background ``make masks`` was writing at the same moment (``mv: cannot stat 'build/polecat_tile/stamps/synth.new'``); both ran again once ``masks`` had passed its prerequisites, in the same build, and passed. The run script, not the project, started two makes on one build folder.
      - 96
@@ -85,7 +85,10 @@ Masks
 
 The tile's comparison with release 1.3's stream, whose rebuild came out as released, took 27 minutes and lists 20 layers that differ, every base and routing layer that the tile draws, since every cell is placed and routed anew: Gate, GCut, Active, LIG, LISD, SDT, SLVT and LVT, and V0 to M6 (``doc/integration.rst``). Well, fin, the select layers, the boundary and the pin and label shapes are unchanged.
 
-@BLOCKMASKTEXT@
+The block's comparison did not finish. It started at 14:58 UTC and was stopped at 16:15 UTC, after 90 minutes of processor time, so that the release could land within its session; it gave no result, and ``make masks`` ended with exit 2.
+The comparison confirms each candidate difference on the flattened layout (``scripts/gds_layer_diff.py``); in release 1.3 the tiles were unchanged and only the top's area was flattened (1,499 s), while here every tile copy differs, so nearly the whole block is flattened on every layer.
+
+What is known without it, from a probe that read both block streams in KLayout and is not a check of the project: the eight tile instances stand where they stood in release 1.3, the top's own shapes differ on M2 to M7 (layers 20, 30, 40, 50, 60 and 70), and 222 of the 236 cell masters that the top places have changed places. With the tile's 20 changed layers inside every copy, the block's mask set is new in all the base layers and from V0 to M7; which of the remaining layers (well, fin, select, V7 to M9, the boundary) differ was not shown.
 
 Targets against release 1.3
 ---------------------------
@@ -249,5 +252,6 @@ Not run or not shown
 --------------------
 
 * Only the release build and two re-stitched scratch builds were timed for the block's skew; the re-stitches ran without the top's ECO change (``ECO_CHANGE_TOP=``), which names cells of the release layout and resizes data path buffers only.
+* The block's mask comparison did not finish (Masks).
 * The scan patterns of the new chains were not generated; the scan shift simulation of every chain passed.
 * Glitch power is not counted, as before.
