@@ -277,14 +277,15 @@ lef-pins: $(RELEASE_TILE)/views/polecat_tile.lef $(TILE)/views/polecat_tile.lef 
 	python3 scripts/lef_pins.py $(RELEASE_TOP)/views/polecat_mtp.lef $(TOP)/views/polecat_mtp.lef
 
 # Masks against release 1.3, whose streams its rebuild checks against their
-# digests. The layer comparison exits 1 on a difference, which is the
-# expected outcome here, and 2 on a file it cannot read.
+# digests. The comparison is a flat XOR in tiles of 50 um on every thread,
+# since every tile copy differs. It exits 1 on a difference, which is the
+# expected outcome here, and 2 when the XOR fails or its summary is not read.
 .PHONY: masks
-masks: $(TILE)/final.gds $(TOP)/final.gds $(RELEASE_TILE)/final.gds $(RELEASE_TOP)/final.gds scripts/gds_layer_diff.py
+masks: $(TILE)/final.gds $(TOP)/final.gds $(RELEASE_TILE)/final.gds $(RELEASE_TOP)/final.gds scripts/mask_layers.py
 	@mkdir -p $(TILE)/reports $(TOP)/reports
-	python3 scripts/gds_layer_diff.py $(RELEASE_TILE)/final.gds $(TILE)/final.gds > $(TILE)/reports/masks.txt; \
-	  test $$? -le 1 || exit 1
+	python3 scripts/mask_layers.py --threads $(THREADS) $(RELEASE_TILE)/final.gds $(TILE)/final.gds \
+	  > $(TILE)/reports/masks.txt; test $$? -le 1 || exit 1
 	@echo "== $(TILE)"; cat $(TILE)/reports/masks.txt
-	python3 scripts/gds_layer_diff.py $(RELEASE_TOP)/final.gds $(TOP)/final.gds > $(TOP)/reports/masks.txt; \
-	  test $$? -le 1 || exit 1
+	python3 scripts/mask_layers.py --threads $(THREADS) $(RELEASE_TOP)/final.gds $(TOP)/final.gds \
+	  > $(TOP)/reports/masks.txt; test $$? -le 1 || exit 1
 	@echo "== $(TOP)"; cat $(TOP)/reports/masks.txt

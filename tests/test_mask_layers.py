@@ -4,12 +4,13 @@ import sys
 
 import klayout.db as db
 
-SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "gds_layer_diff.py")
+SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "mask_layers.py")
 
 ACTIVE = (1, 0)
 POLY = (7, 0)
 METAL1 = (19, 0)
 METAL2 = (20, 0)
+METAL3 = (30, 0)
 
 
 # two tile copies of four inverters each, with a strap on metal 2 in the top
@@ -43,14 +44,15 @@ def block(path, wire=False, moved=False):
     return str(path)
 
 
-def compare(base, patched):
-    run = subprocess.run([sys.executable, SCRIPT, base, patched], capture_output=True, text=True)
+def compare(base, patched, *options):
+    run = subprocess.run([sys.executable, SCRIPT, "--threads", "1", "--tile", "2", *options, base, patched],
+                         capture_output=True, text=True)
     named = {}
     for line in run.stdout.splitlines():
         fields = line.split()
         if fields[0] == "layer":
             layer, datatype = fields[1].split("/")
-            named[(int(layer), int(datatype))] = (int(fields[3]), float(fields[5]), int(fields[8]), float(fields[10]))
+            named[(int(layer), int(datatype))] = int(fields[4])
     return run.returncode, named, run
 
 
@@ -65,17 +67,27 @@ def test_added_wire_names_its_metal_only(tmp_path):
     code, named, run = compare(block(tmp_path / "base.gds"), block(tmp_path / "wire.gds", wire=True))
     assert code == 1, run.stderr
     assert set(named) == {METAL2}
-    added, added_area, removed, removed_area = named[METAL2]
-    assert (added, removed) == (1, 0)
-    assert abs(added_area - 2.0 * 0.05) < 1e-6
-    assert removed_area == 0
+    assert named[METAL2] >= 1
+    assert "1 layers differ" in run.stdout
 
 
 def test_moved_instance_in_one_copy_names_the_cell_layers(tmp_path):
     code, named, run = compare(block(tmp_path / "base.gds"), block(tmp_path / "moved.gds", moved=True))
     assert code == 1, run.stderr
     assert set(named) == {ACTIVE, POLY, METAL1}
-    assert named[ACTIVE] == (1, 0.06, 1, 0.06)
+
+
+def test_layer_drawn_in_one_file_only_is_named(tmp_path):
+    base = block(tmp_path / "base.gds")
+    layout = db.Layout()
+    layout.read(base)
+    top = layout.top_cell()
+    top.shapes(layout.layer(*METAL3)).insert(db.Box(0, 0, 500, 500))
+    extra = str(tmp_path / "extra.gds")
+    layout.write(extra)
+    code, named, run = compare(base, extra)
+    assert code == 1, run.stderr
+    assert set(named) == {METAL3}
 
 
 def test_unreadable_input_stops_it(tmp_path):
@@ -85,5 +97,28 @@ def test_unreadable_input_stops_it(tmp_path):
     for other in (str(broken), str(tmp_path / "missing.gds")):
         code, named, run = compare(base, other)
         assert code == 2
-        assert "cannot read" in run.stderr
+        assert "mask layers:" in run.stderr
         assert named == {}
+
+
+def test_missing_program_stops_it(tmp_path):
+    base = block(tmp_path / "base.gds")
+    code, named, run = compare(base, base, "--xor", "no-such-xor")
+    assert code == 2
+    assert "no no-such-xor on the path" in run.stderr
+
+
+# a program that prints an unknown summary line must not pass for a verdict
+def test_unparsed_summary_stops_it(tmp_path):
+    base = block(tmp_path / "base.gds")
+    fake = tmp_path / "fake-xor"
+    fake.write_text("#!/bin/sh\n"
+                    "printf 'Result summary (layers without differences are not shown):\\n\\n'\n"
+                    "printf '  Layer      Output       Differences (shape count)\\n  ------\\n'\n"
+                    "printf '  19/0 - 12 extra\\n'\n"
+                    "exit 1\n")
+    fake.chmod(0o755)
+    code, named, run = compare(base, base, "--xor", str(fake))
+    assert code == 2
+    assert "unparsed summary line" in run.stderr
+    assert named == {}
