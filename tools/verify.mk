@@ -124,3 +124,6 @@ unit-cfg-bus-mutant:
 	  || { tail -20 $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log; echo "unit-cfg-bus-mutant: FAIL, the test failed elsewhere"; exit 1; }
 	@! grep -q "^CFG BUS UNIT PASS" $(UNIT_CFG_BUS_MUTANT)/cfg_bus.log
 	@echo "unit-cfg-bus-mutant: PASS, the test fails on the mutant"
+
+# unit tests of the units whose mutants the top-level bench missed
+include tools/unit_chain_xbar.mk tools/unit_momentum_unit.mk tools/unit_seg_store.mk
