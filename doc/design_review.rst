@@ -218,7 +218,7 @@ Whether each run passes at a given commit is recorded in ``runs/`` and in the RE
    * - N23
      - The block's skew of 15.6 ps in release 1.3 was met by the release's layout and not by construction: stitched anew with bands of 8 and 12 um, the same flow gave 24.9 and 31.0 ps, since the ECO stage moved the column in steps of one delay cell.
      - minor
-     - The column's delay is a chain of two stages whose masters are chosen anew from 18 buffers at the clock tree stage and on the extracted wires, in steps under 1 ps, and the column is centred in the tiles' window, whose width is read from the tile's clock report. Stitched with bands of 4, 8 and 12 um on the new tile, the block's skew at SS in flat timing was 16.8, 16.2 and 31.8 ps and the tile pins spread 1.0, 0.9 and 0.8 ps. The balance held in all three; the 12 um build misses the 20 ps goal by its column's own tree, whose upper nets reach 54 to 61 ps of slew on the extracted wires, and that stays listed in the README.
+     - The column's delay is a chain of two stages whose masters are chosen anew from 18 buffers at the clock tree stage and on the extracted wires, in steps under 1 ps, and the column is centred in the tiles' window, whose width is read from the tile's clock report. Stitched with bands of 4, 8 and 12 um on the new tile, the block's skew at SS in flat timing was 16.8, 16.2 and 31.8 ps and the tile pins spread 1.0, 0.9 and 0.8 ps. The balance held in all three; the 12 um build misses the 20 ps goal by its column's own tree, whose upper nets reach 54 to 61 ps of slew on the extracted wires, and that stays listed in the README. With a buffer at least every 50 um in the column's tree (``runs/block_skew_attempt3.patch``), scratch builds of the release commit gave 18.0, 16.3 and 16.0 ps at 4, 8 and 12 um. That change is not in the release, since it costs hold buffers and leaves a scan hop across a tile that its repeater step does not mend.
      - ``runs/block_skew.rst``; ``make flat-timing-top``; ``runs/release_1_4.rst``
    * - N24
      - The top's scan chains of release 1.3, kept from release 1.2 for its scan patterns, ran 20.8 mm against 13.2 mm, and 1,380 ``SI`` pins took a hold buffer.

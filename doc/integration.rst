@@ -36,7 +36,25 @@ The tile's layers that differ from release 1.3's GDS (``make masks``, release ru
      - 1, 2, 12, 13, 100 and those datatypes
      - no; the tile draws nothing from V6 up
 
-The block's own comparison with release 1.3's stream did not finish in the release run (``runs/release_1_4.rst``, Masks), so no list of the block's changed layers is given here. The tiles inside it are the new tile, so every layer of the table above changes in the block too, and the top's own wires differ on M2 to M7; take the block's GDS as a new full mask set.
+The block's layers that differ from release 1.3's GDS (``make masks`` of ``b631ffc`` on the release run's build of ``505d121``, ``runs/release_1_4.rst``, Masks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS number
+     - Changed
+   * - every layer that the tile changes (table above)
+     - 7, 10, 11, 16 to 21, 25, 30, 35, 40, 45, 50, 55, 60, 88, 97, 98
+     - yes, in every tile copy and in the top's own cells and wires
+   * - V6, M7
+     - 65, 70
+     - yes, the top's own wires
+   * - well, fin, Nselect, Pselect, V7, M8, V8, M9, the boundary, and the pin and label shapes (datatypes 2 and 251)
+     - 1, 2, 12, 13, 75, 80, 85, 90, 100, 235 and those datatypes
+     - no; the grid above M7 and the bump straps are as in release 1.3
+
+Take the block's GDS as a new full mask set up to M7.
 
 Changes in release 1.3
 ----------------------

@@ -308,7 +308,8 @@ Records
 * ``spare_cells.rst``: the spare groups of release 1.1, the trials at the top that moved the scan shares behind the tile chains, and the spare check seen to stop a stage.
 * ``release_1_1.rst``: release 1.1 from a clean checkout, the new base with spares and balanced chains, each target beside release 1.0's.
 * ``metal_patch.rst``: the saturation flag made in metal from the tile's spares on release 1.1's layout, with its taps, the spares used and left, and timing before and after.
-* ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile, and release 1.4's column delay chain in three stitches.
+* ``block_skew.rst``: the block skew of release 1.1 traced to the top's H-tree and the gated flip-flops of one tile, release 1.4's column delay chain in three stitches, and a third attempt after the release, a buffer every 50 um in the column's tree, in three more.
+* ``block_skew_attempt3.patch``: that attempt's changes to the flow, as a patch that applies to ``505d121``; it is not part of the flow.
 * ``shift_timing.rst``: shift-mode timing behind the clock gates, the constraint fix and the endpoint check that fails on release 1.1's file.
 * ``release_1_2.rst``: release 1.2 from a clean checkout in one whole run, ``frozen`` on release 1.1's base, each target beside release 1.1's.
 * ``top_recovery.rst``: the top's added cells and own power split by cause for release 1.2, the plan, the scratch builds that judged each fix, and release 1.3 against release 1.2 with the targets missed.

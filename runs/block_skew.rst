@@ -94,4 +94,63 @@ In the 12 um build the centring worked (the column's centre 0.6 ps from the tile
 So the goal of 20 ps holds for two stitches out of three, and the third misses by the column's own tree, not by the balance.
 
 A tighter bound on the top's tree (``clock_max_skew`` 8 ps in place of 20) was tried on all three widths (scratch builds t4, t8 and t12): at 4 um the column's tree came out so late that the fastest chain left it 9.7 ps behind the tiles' centre and the ECO stage stopped on a scan tree driver it could not size up, and at 12 um the ECO stage's global route overflowed 54 edges. Only the 8 um build finished, with 16.5 ps of block skew in flat timing at SS, against 16.2 ps with the bound of 20 ps, and 514 cells added by its ECO stage against 696. The bound stays at 20 ps.
-A fix of the column's upper tree nets, such as a slew bound for the clock nets or a fixed upper tree like the trunk's, was not tried in this release.
+A third attempt, taken after the release, bounds the way between two cells of the column's tree.
+
+A buffer every 50 um
+--------------------
+
+The column is 60 um wide and 358 um tall, so the tree builder's upper nets run upright over most of its height: in the 12 um build at the clock tree stage ``clknet_2_0_0_clk`` spans 172.5 um between its two loads, and three more nets span 60 to 73 um, each driven by one BUFx12f on M6.
+Wire delay grows with the square of a net's length, so the same estimate error costs these nets the most, and which registers sit behind them changes with the stitch.
+Split into pieces of at most 50 um, a net of 172 um keeps about (50/172)^2, or a twelfth, of its wire delay, under 2 ps of the 19 ps seen.
+The attempt passes ``-distance_between_buffers 50`` to the tree builder (``block_skew_attempt3.patch``, which applies to ``505d121``).
+
+The first builds with it stopped at the top's ECO stage, at 4 and 12 um alike: ``eco: load_slew15517 (BUFx24_ASAP7_75t_L) cannot be sized up``.
+The new tree moves the clock leaves and with them the chains' hops, and three hops from the column to the strip, 163 to 171 um of wire across a tile with one load each, read 324 to 333 ps of slew against the 320 ps limit with the test constants lifted.
+Sizing the driver does not help a wire that long, so the patch also gives such a driver a repeater halfway to its loads when the largest buffer still misses, and lets the sizing climb the whole ladder of buffers.
+The midpoint lies over a tile, so legalising puts the repeater beside the tile, at one end of the hop.
+
+Three builds of ``505d121`` with the patch, each with its own band width and ``ECO_CHANGE_TOP=``, on the tile of the release run (scratch builds k4, k8 and k12), in flat timing at SS in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band width
+     - Block skew (ps)
+     - Tile pins (ps)
+     - Column at the tree stage (ps)
+     - ECO stage: column and tiles on the extracted wires (ps)
+     - Hold buffers of the ECO stage
+     - Flat setup, SS (ps)
+   * - 4 um (k4)
+     - 18.0 (16.8 in s7)
+     - spread 1.0
+     - 330.2 to 341.5, spread 11.3 (11.8)
+     - column 305.2 to 320.1, tiles 304.4 to 320.9
+     - 684 (594)
+     - +22.4
+   * - 8 um (k8)
+     - 16.3 (16.2 in w8)
+     - spread 1.0
+     - 330.8 to 340.8, spread 10.0 (10.7)
+     - column 306.6 to 318.5, tiles 305.0 to 321.4
+     - 800 (696)
+     - +4.4
+   * - 12 um (k12)
+     - 16.0 (31.8 in w12)
+     - spread 0.8
+     - 334.2 to 343.5, spread 9.3 (18.8)
+     - column 306.1 to 318.1, tiles 304.1 to 320.2
+     - 857 (762)
+     - +22.4
+
+With the bound the block's skew stays under 20 ps in all three builds, and the 12 um stitch, which missed by 11.8 ps before, now comes out best: the tree builder's own skew there fell from 17.9 to 8.9 ps (``CTS-0901``).
+The tree takes 135 to 426 um more wire (in k4, 11 more buffers than in s7), and the tree builder's latency rises by 19 to 36 ps, which the column's delay chain gives back: the insertion in flat timing is 318.6 to 319.2 ps, against 319.1 ps in s7.
+Sign-off's ``--only timing`` of k4 passed without the ECO change (setup +36.0 ps, hold +16.6 ps, ``electrical`` 13 of 13).
+
+The attempt is not in release 1.4, for three reasons:
+
+* Each build took 90 to 104 more hold buffers at its ECO stage, on a goal that the release already misses (1,263 against 935).
+* The repeater step is not finished. In k8 legalising put the repeaters at the ends of the hop, so that each new repeater's input saw the whole wire again, and over three rounds six of them were added on the hop from ``u_cfg_bus.access_rdata[2]``, five at the column's end and one at the strip's. The wire across the tile still took 215 ps and read 401 ps of slew against 320 ps at the end, and the register's path back to its own input kept +4.4 ps of setup in flat timing, the block's worst.
+* Taking it in means a new layout of the top and a new release run.
+
+A scan hop that crosses a tile needs its driver and a route on the upper layers chosen together, or a stitch that keeps hops off the tiles. That is the next step for this fix.

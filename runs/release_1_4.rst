@@ -40,8 +40,8 @@ The figures that the ``record`` check compares with, in ``runs/signoff.csv``, we
      - passed, every step: sign-off of the tile (944 s) and of the top (1,552 s), the floorplan checks, ``lef-pins``, the cell reports, flat timing, the shift endpoint checks of both levels, the IR sum, the reset check and the scan shift through the tile's 4 chains and the block's 34
      - 2,615
    * - ``make masks``
-     - the tile: passed, 20 layers differ; the block: stopped by hand without a result after 77 minutes (14:58 to 16:15 UTC), so the step did not pass
-     - about 1,600 for the tile
+     - the tile: passed, 20 layers differ; the block: stopped by hand without a result after 77 minutes (14:58 to 16:15 UTC), so the step did not pass in the run. Run again after the release on the same build with the comparison of ``b631ffc`` (Masks): passed, 20 layers differ at the tile and 22 at the block
+     - about 1,600 for the tile; 922 for both levels after the release
    * - ``make images-tile images-top`` and ``make tile-split``
      - failed at first on a stamp file that the background ``make masks`` was writing at the same moment (``mv: cannot stat 'build/polecat_tile/stamps/synth.new'``); both ran again once ``masks`` had passed its prerequisites, in the same build, and passed. The run script, not the project, started two makes on one build folder.
      - 96
@@ -83,12 +83,31 @@ Against release 1.3, ``frozen`` counted at the tile 1,717 cells added, 3,161 rem
 Masks
 -----
 
-The tile's comparison with release 1.3's stream, whose rebuild came out as released, took 27 minutes and lists 20 layers that differ, every base and routing layer that the tile draws, since every cell is placed and routed anew: Gate, GCut, Active, LIG, LISD, SDT, SLVT and LVT, and V0 to M6 (``doc/integration.rst``). Well, fin, the select layers, the boundary and the pin and label shapes are unchanged.
+The tile's comparison with release 1.3's stream, whose rebuild came out as released, took 27 minutes in the run and lists 20 layers that differ, every base and routing layer that the tile draws, since every cell is placed and routed anew: Gate, GCut, Active, LIG, LISD, SDT, SLVT and LVT, and V0 to M6 (``doc/integration.rst``). Well, fin, the select layers, the boundary and the pin and label shapes are unchanged.
 
-The block's comparison did not finish. It started at 14:58 UTC and was stopped at 16:15 UTC, after 90 minutes of processor time, so that the release could land within its session; it gave no result, and ``make masks`` ended with exit 2.
-The comparison confirms each candidate difference on the flattened layout (``scripts/gds_layer_diff.py``); in release 1.3 the tiles were unchanged and only the top's area was flattened (1,499 s), while here every tile copy differs, so nearly the whole block is flattened on every layer.
+The block's comparison did not finish in the run. It confirmed each candidate difference on the flattened layout, and with every tile copy changed that meant flattening nearly the whole block on every layer; it was stopped at 16:15 UTC, after 77 minutes and 90 minutes of processor time, and ``make masks`` ended with exit 2.
 
-What is known without it, from a probe that read both block streams in KLayout and is not a check of the project: the eight tile instances stand where they stood in release 1.3, the top's own shapes differ on M2 to M7 (layers 20, 30, 40, 50, 60 and 70), and 222 of the 236 cell masters that the top places have changed places. With the tile's 20 changed layers inside every copy, the block's mask set is new in all the base layers and from V0 to M7; which of the remaining layers (well, fin, select, V7 to M9, the boundary) differ was not shown.
+After the release, commit ``368341b`` replaced that comparison with a flat XOR in tiles of 50 um on every thread (``scripts/mask_layers.py``), which reads the XOR's summary and fails on an error or on a line it cannot parse (``tests/test_mask_layers.py``). ``make masks`` of ``b631ffc``, whose flow and RTL are those of ``505d121``, then ran in the release run's own build, ``/work/rel14``, with every stage up to date, and passed in 922 s on four threads:
+
+.. code-block:: text
+
+   == build/polecat_tile
+   layer 7/0 differs in 1331 shapes
+   ...
+   layer 98/0 differs in 2164 shapes
+   20 layers differ
+   == build/polecat_mtp
+   layer 7/0 differs in 10823 shapes
+   ...
+   layer 60/0 differs in 66996 shapes
+   layer 65/0 differs in 27145 shapes
+   layer 70/0 differs in 13269 shapes
+   layer 88/0 differs in 6105925 shapes
+   layer 97/0 differs in 21687 shapes
+   layer 98/0 differs in 19249 shapes
+   22 layers differ
+
+The tile's list is the one that the old comparison gave. The block's list is the tile's 20 layers and V6 and M7 of the top's own wires; well, fin, the select layers, V7 to M9, the boundary and the pin and label shapes are unchanged, so the block's mask set is new up to M7 (``doc/integration.rst``). The shape counts are those of the XOR in tiles, with pieces at tile edges merged, and are not the number of changed shapes.
 
 Targets against release 1.3
 ---------------------------
@@ -208,7 +227,7 @@ Where the figures moved:
 * The skew in a tile rose from 12.9 to 15.2 ps with the tile's new tree, whose gates now hold 5,184 of the 6,909 registers; the block's skew rose from 15.6 to 16.8 ps with it.
 * The top's SLVT share fell from 11.3% to 4.9% (1,139 SLVT cells of 23,369); which stages and repairs account for the difference was not counted.
 * The top's VDD drop rose from 1.51% to 1.56%, at a port input buffer (``input3672``) at (262.1, 3.0 um), and VSS fell from 1.28% to 1.06%, inside ``u_tile_2``, with the tiles' lower power.
-* Mutants and coverage: the tile's RTL changed, so the draws changed; the tile keeps one survivor of release 1.3's kind in ``rtl/chain_xbar.sv`` and gains one in the momentum lane, and the top's control survivor is now in ``rtl/seg_store.sv`` (README, known weaknesses).
+* Mutants and coverage: the tile's RTL changed, so the draws changed; the tile keeps one survivor of release 1.3's kind in ``rtl/chain_xbar.sv`` and gains one in the momentum lane, and the top's control survivor is now in ``rtl/seg_store.sv``. After the release each got a unit test at its module's ports that fails on the mutant (After the release).
 
 Power split, before and after
 -----------------------------
@@ -252,6 +271,23 @@ Not run or not shown
 --------------------
 
 * Only the release build and two re-stitched scratch builds were timed for the block's skew; the re-stitches ran without the top's ECO change (``ECO_CHANGE_TOP=``), which names cells of the release layout and resizes data path buffers only.
-* The block's mask comparison did not finish (Masks).
+* The block's mask comparison did not finish in the run; it passed after the release on the same build (Masks).
 * The scan patterns of the new chains were not generated; the scan shift simulation of every chain passed.
 * Glitch power is not counted, as before.
+
+After the release
+-----------------
+
+The commits after ``505d121`` change no RTL, constraints or layout step, so every figure above stands for the release. They add:
+
+* The mask comparison by XOR and its result on the release run's build (Masks).
+* Unit tests of ``chain_xbar``, ``momentum_unit`` and ``seg_store`` (``tb/unit/``), one for each mutant that survived sign-off's draws. Each passes on the RTL and fails on a copy of its module with the mutant, at the check that the mutant breaks, and both runs of each are CI steps:
+
+  .. code-block:: text
+
+     ERROR: ... chain xbar unit: chain sweep, engine 3, chain 21: chain_valid 1 with an empty slot, slot valid bits 000000000
+     ERROR: ... momentum unit: reciprocal entry 1 bit 1: momentum 4087, expected 4086 (a 33, n 9, index 1, R 62601, K 8557), 8 cycles after the load
+     ERROR: ... seg store unit: dropped crossing beside two closed banks: crossing 081 in processing: slot valid 1ff, expected 049
+
+* A third attempt at the block's skew, a buffer at least every 50 um in the column's tree, in three scratch builds of ``505d121`` with ``block_skew_attempt3.patch``: 18.0, 16.3 and 16.0 ps at 4, 8 and 12 um. It is not in the release (``block_skew.rst``).
+* A weakness found by running the locked bench in the project's four-state simulator: ``saturated`` fails there on the merge's unreset slots, while sign-off's two-state simulator passes it (README, known weaknesses).
