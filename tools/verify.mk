@@ -127,3 +127,24 @@ unit-cfg-bus-mutant:
 
 # unit tests of the units whose mutants the top-level bench missed
 include tools/unit_chain_xbar.mk tools/unit_momentum_unit.mk tools/unit_seg_store.mk
+
+# The locked bench in four-state simulation, one run a test. Sign-off runs it
+# two-state, where registers without a reset start at 0 or 1 and hide an
+# unknown value that the RTL takes into a compare.
+.PHONY: bench-four-state
+BENCH_TESTS := core_reset datapath directed errors rate reg_reset registers saturated sectors sparse stop workload
+BENCH_FOUR_STATE := $(BUILD)/bench_four_state
+bench-four-state:
+	@mkdir -p $(BENCH_FOUR_STATE)
+	@failed=""; \
+	for test in $(BENCH_TESTS); do \
+	  poppy sim --threads $(THREADS) --top polecat_mtp_tb --seed $(SIM_SEED) -f tb/bench.f \
+	    +test=$$test +period_ns=0.926 > $(BENCH_FOUR_STATE)/$$test.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(BENCH_FOUR_STATE)/$$test.log; then \
+	    echo "$$test: pass"; \
+	  else \
+	    echo "$$test: FAIL (exit $$status)"; grep -h -m 3 "^ERROR" $(BENCH_FOUR_STATE)/$$test.log; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-four-state: FAIL:$$failed"; exit 1; fi; \
+	echo "bench-four-state: PASS"
