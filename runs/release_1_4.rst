@@ -290,4 +290,4 @@ The commits after ``505d121`` change no RTL, constraints or layout step, so ever
      ERROR: ... seg store unit: dropped crossing beside two closed banks: crossing 081 in processing: slot valid 1ff, expected 049
 
 * A third attempt at the block's skew, a buffer at least every 50 um in the column's tree, in three scratch builds of ``505d121`` with ``block_skew_attempt3.patch``: 18.0, 16.3 and 16.0 ps at 4, 8 and 12 um. It is not in the release (``block_skew.rst``).
-* A weakness found by running the locked bench in the project's four-state simulator: ``saturated`` fails there on the merge's unreset slots, while sign-off's two-state simulator passes it (README, known weaknesses).
+* A weakness found by running the locked bench in the project's four-state simulator (``make bench-four-state``): ``saturated`` fails there on the merge's unreset slots, while sign-off's two-state simulator passes it (README, known weaknesses). The target stays failing and is not a CI step.
