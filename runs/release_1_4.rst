@@ -280,7 +280,7 @@ After the release
 
 The commits after ``505d121`` change no RTL, constraints or layout step, so every figure above stands for the release. They add:
 
-* The mask comparison by XOR and its result on the release run's build (Masks).
+* The mask comparison by XOR and its result on the release run's build (Masks), and a second whole run with it (below).
 * Unit tests of ``chain_xbar``, ``momentum_unit`` and ``seg_store`` (``tb/unit/``), one for each mutant that survived sign-off's draws. Each passes on the RTL and fails on a copy of its module with the mutant, at the check that the mutant breaks, and both runs of each are CI steps:
 
   .. code-block:: text
@@ -291,3 +291,38 @@ The commits after ``505d121`` change no RTL, constraints or layout step, so ever
 
 * A third attempt at the block's skew, a buffer at least every 50 um in the column's tree, in three scratch builds of ``505d121`` with ``block_skew_attempt3.patch``: 18.0, 16.3 and 16.0 ps at 4, 8 and 12 um. It is not in the release (``block_skew.rst``).
 * A weakness found by running the locked bench in the project's four-state simulator (``make bench-four-state``): ``saturated`` fails there on the merge's unreset slots, while sign-off's two-state simulator passes it (README, known weaknesses). The target stays failing and is not a CI step.
+
+A second whole run
+~~~~~~~~~~~~~~~~~~
+
+Commit ``a24567a``, whose RTL, constraints and layout steps are those of ``505d121``, was run again from a fresh clone in ``/work/rel14b``, with an empty ``build/`` and HOME, on four threads, from 19:11 to 20:42 UTC. The steps were those of the release run, with ``make masks`` in turn after ``make signoff`` instead of beside the later steps. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - ``make`` (``make release-1-3`` beside it)
+     - passed; release 1.3 rebuilt with its streams as released
+     - 308
+   * - ``make -j2 handoff``
+     - passed, started once ``release-1-3`` had ended
+     - 807
+   * - ``make signoff SIGNOFF_STEP_ARGS=--release``
+     - passed, every step: sign-off of the tile (1,109 s) and of the top (1,907 s) and every own check
+     - 3,150
+   * - ``make masks``
+     - passed, ``20 layers differ`` at the tile and ``22 layers differ`` at the block, both lists equal to those on the first run's build
+     - 921
+   * - ``make images-tile images-top``, ``make tile-split``, ``make top-split``, ``make integration-tables``
+     - passed
+     - 53
+
+.. code-block:: text
+
+   SIGNOFF PASS polecat_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS polecat_mtp: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both streams have the digests of the first run's (``ff185ff54ba31538`` for the tile and ``a161969ea5cba35c`` for the block, the first 16 hex digits of SHA-256). Each of the 97 figures of the tile's sign-off report and the 105 of the top's equals the first run's, except the RTL simulation's wall time. The pictures, the drop maps, both power splits and the integration tables came out equal too, apart from the run named in the tables' first line, so the committed ones stay as the first run wrote them.
+
