@@ -238,7 +238,7 @@ The integrator must hold ``rst_n`` low for at least four rising edges of ``clk``
 The reset reaches the tiles' flip-flops on the third edge, through the register that feeds the tiles and the tile's own reset register, and the fourth edge is margin.
 ``make reset-check`` simulates the RTL in four states twice: with long resets, and with ``rst_n`` held for exactly four rising edges of ``clk`` and ``reg_rst_n`` for exactly two of ``reg_clk`` (``tests/cases/reset_min_length.args``); in both the outputs are known from the first edge of each reset on.
 Scratch runs of the same check with one to three edges passed as well, because each ``reset_sync`` asserts at once and holds its output low for two edges after its pin rises; the check judges the outputs only, not every flip-flop's state, so it does not show how much margin the minimum has.
-During reset ``scan_en`` and ``scan_mode`` must be held at 0 and ``reg_req`` low.
+During reset ``scan_en`` and ``scan_mode`` must be held at 0.
 A request held high through the reset is taken once the reset ends.
 The segment inputs need no care, because the run bit is clear after reset and no crossing is admitted until it is set.
 
@@ -316,6 +316,8 @@ A typical start is:
 #. write 1 to ``TOP_CONTROL``; crossings whose first word arrives after ``reg_ack`` has risen for that write are processed.
 
 To change constants, write 0 to ``TOP_CONTROL``, wait until bit 2 of ``TOP_STATUS`` (a crossing in flight) reads 0, write the constants and set the run bit again.
+Bit 2 is enough for the tiles too.
+A tile can still be busy when it falls, but it finishes within 80 cycles of ``clk``, and the next register access takes at least nine cycles of ``reg_clk`` (97 of ``clk``) to reach a tile.
 A constant written while running is acknowledged and not applied, and sets bit 0 of the status register of the unit written.
 
 Scan

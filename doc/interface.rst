@@ -67,7 +67,7 @@ All functional ports are registered in the top.
      - in
      - 1
      -
-     - register port clock, 100 MHz, asynchronous to ``clk``
+     - register port clock, 100 MHz, asynchronous to ``clk``, may stop while ``reg_req`` and ``reg_ack`` are low
    * - ``reg_rst_n``
      - in
      - 1
@@ -123,6 +123,8 @@ All functional ports are registered in the top.
      - 34
      - ``clk`` or ``reg_clk``
      - as ``scan_in``
+
+``cand_data`` and ``cand_crossing`` are free while ``cand_valid`` is low.
 
 Tile ports
 ----------
@@ -425,11 +427,13 @@ Tile registers
 
 Counters saturate at 0xFFFF and clear only at a core reset.
 ``TILE_EVENTS`` counts every record sent, dropped crossings' included, at its fourth word.
-``TILE_EXTRA_SEGMENTS`` counts every segment beyond the third of its station.
+``TILE_EXTRA_SEGMENTS`` counts every segment of a stored crossing beyond the third of its station.
 ``TILE_DROPPED_CROSSINGS`` counts every drop, including one whose record was not sent.
 ``TOP_FLAGGED_RECORDS`` counts every record received with a flag, whether present or late.
 ``TOP_DUPLICATES`` counts each removed candidate once, even when it loses two pairs.
 A write returns zero read data, and a write to a read-only or unmapped offset does nothing and sets no error.
+``TOP_STATUS`` bit 2 is set while words of an admitted crossing pass from the ingress to the tiles, while any merge entry is busy and while the merge picks and frames a crossing's candidate words.
+``TILE_STATUS`` bit 1 is set while a bank is occupied, an event is being fitted or ranked, a dropped crossing's record waits, or a record word is in the tile's output registers.
 A constant is applied only while the run bit is clear and the unit is idle (no admitted crossing in flight at the top, tile status busy clear).
 Otherwise the write is acknowledged, not applied, and sets bit 0 of the unit's status register.
 Unused bits read zero.

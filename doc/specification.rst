@@ -132,13 +132,14 @@ The cycle before the first cycle out of reset counts as a cycle with ``seg_valid
 A bank is occupied from the word that opens it until the last term of its event has been issued to the engines.
 At that point every value that ranking needs from the bank (middle positions, middle qualities, slot valid bits, crossing number and flags) has been copied into the ranking path.
 Banks are processed in the order they closed.
-A bank is free again on the cycle of its release, since the fitter reads it no more after that cycle.
+A released bank already takes a crossing whose first word reaches the port on the cycle before the release (Tile timing), since the fitter reads the bank no more after the release edge.
 After a reset, the first cycle out of reset is the first cycle at which the tile's registered reset is high, and the input port registers have no reset, so a word present in that cycle continues the crossing in flight and is discarded.
 
 Only the fields that are read are stored: position and angle of every slot and quality bits 7:5 of the middle slots.
 A dropped crossing's words are discarded until its last flag, a changed crossing number or an idle cycle, even if a bank frees meanwhile.
 A dropped crossing gets its record only when no other dropped record is waiting.
-A second drop while one is waiting is only counted, because the ranking of the next fitted event must start as soon as its results are final.
+A drop whose first word reaches the port up to two cycles before the waiting record's fourth word leaves the tile is only counted, because the ranking of the next fitted event must start as soon as its results are final.
+A drop one cycle later gets its own record.
 
 Chains and terms
 ~~~~~~~~~~~~~~~~
@@ -258,6 +259,9 @@ Cycles below count rising edges of ``clk`` at the tile's ports, with L = ceil(81
    * - event start to bank release
      - L + 2
      - 23
+   * - event start to the first port cycle at which a new crossing gets the released bank
+     - L + 1
+     - 22
    * - event start to the last result
      - L + 13
      - 34
@@ -305,15 +309,21 @@ Top
 Admission
 ~~~~~~~~~
 
+Every sector sends every crossing, and its first word reaches the block ports at most two cycles after the crossing's first word on any sector.
+Three inputs are forbidden: two different new crossing numbers on one cycle, a crossing number that repeats while its merge entry is open, and words of a crossing after its last flag or after an idle cycle.
+Their outcome is free, and the block keeps running.
+
 The run bit is applied at the ingress to whole crossings, identically for all sectors.
 When the first word of a new crossing number arrives on any sector, the ingress records whether the run bit is set, and every sector's words of that crossing are forwarded to the tiles or discarded together.
-A number that matches neither the current nor the previous crossing is new, and when two new numbers arrive on one cycle the lowest sector's number is taken.
+A number that matches neither the current nor the previous crossing is new.
 So clearing the run bit never cuts a crossing, and every crossing already admitted is processed and sent.
 A crossing whose first word reaches the block ports after ``reg_ack`` has risen for the write that sets the run bit is admitted.
 While stopped, no words reach the tiles and no candidate words are sent.
 
-Constants (cut, fraction, scales, curvatures, table, chip number, duplicate windows) are written only while stopped and idle.
-A write to them while the run bit is set or while any admitted crossing is still in flight is acknowledged and not applied, and it sets the sticky error bit of the unit written (``TILE_STATUS`` or ``TOP_STATUS``).
+Constants (cut, fraction, scales, curvatures, table, chip number, duplicate windows) are written only while stopped and idle, and each unit judges this by its own status.
+A tile refuses a write to its constants while the run bit or its busy bit (``TILE_STATUS`` bit 1) is set.
+The top refuses a write to the chip number or the duplicate windows while the run bit or its in-flight bit (``TOP_STATUS`` bit 2) is set.
+A refused write is acknowledged and not applied, and it sets the sticky error bit of the unit written.
 So every crossing of a run sees one set of constants in every tile.
 Reads are always allowed.
 
@@ -322,8 +332,11 @@ Merge
 
 Each admitted crossing opens an entry in the merge when its first word reaches the ingress.
 The entry closes at a fixed deadline, ``MERGE_DEADLINE`` = L + 40 cycles after the edge that takes that first word into the ingress port register.
-The last record from a sector that starts two cycles late, sends nine words and loses its last flag (so its bank closes on the idle cycle after them) reaches the merge one cycle before the deadline.
+The worst legal record comes from a sector that starts two cycles late, sends nine words and loses its last flag, so its bank closes on the idle cycle 11 cycles after the crossing's first word at the block ports, and it reaches the merge one cycle before the deadline.
+A record is present when its tile's bank closes (closing word or first idle cycle at the block ports) up to 12 cycles after the crossing's first word there and its event starts without waiting for the fitter, and absent when the bank closes later.
 At the deadline edge the merge's input register can still take a record's fourth word, and that record is present.
+The merge has max(3, floor((2L + 44) / (L + 4))) entries, 3 at four engines and 4 at six.
+An entry is free again for a crossing whose first word is taken in the cycle after the entry's deadline.
 Entries open at least nine cycles apart, and a crossing admitted sooner, or while every entry is busy, opens none: its records count late and nothing is sent for it.
 A record must be exactly four words ending with ``cand_last`` to count present.
 A record still arriving at the deadline is absent there and late when its fourth word arrives.
@@ -333,7 +346,7 @@ A record that arrives for a crossing that is not open is dropped and counted in 
 So one late tile never shifts the following crossings.
 
 At the close the merge removes duplicates.
-Candidates a of tile k and b of tile k + 1 (k = 0 to 6) are duplicates when both are valid, a's position code is at least 127 - PW, b's position code (signed) is at most PW - 128, and their momentum codes differ by at most MW.
+Candidates a of tile k and b of tile k + 1 (k = 0 to 6) are duplicates when both are valid, a's position code is at least 127 - PW and b's is at most PW - 128 (both signed), and their momentum codes differ by at most MW.
 PW and MW are the position and momentum windows of ``TOP_DUPLICATE_WINDOW``.
 The candidate with the larger chi-square code is dropped, and on equal codes the one of tile k + 1.
 All pairs are judged together on the lists as received, and a candidate that loses any pair is dropped.
@@ -515,7 +528,7 @@ Budgets
      - Split
    * - latency
      - 72 cycles, first segment word in to last candidate word out
-     - nine words 8, sector skew 2, idle close 1, ingress 3, tile port 1, store 1, fitting L + 13 (34), copy 1, ranking 8, tile output 1, merge input 1, duplicates 2, best eight and framing 8, output register 1: L + 51, which is 72 at four engines
+     - nine words 8, sector skew 2, idle close 1, ingress 3, tile port 1, store 1, fitting and copy L + 13 (34), ranking 8, tile output 1, merge input 1, spare 1, duplicates 2, best eight and framing 8, output register 1: L + 51, which is 72 at four engines
    * - throughput
      - one sector-event every L + 4 cycles (25 at four engines)
      - against 27 cycles a crossing
