@@ -497,7 +497,7 @@ Each reset asserts at once and is released through a two-flop synchroniser of it
    * - Reset
      - What it does alone
    * - ``rst_n``
-     - clears the ingress, the merge, the top registers, the tiles' stores, pipelines and registers, and the core side of the register port; ``cand_valid`` stays low; the run bit clears, so no crossing is admitted until it is set again; a register request held during the reset is taken after the reset ends and then completes; the core-side read data register keeps its value
+     - clears the ingress, the merge, the top registers, the tiles' stores, pipelines and registers, and the core side of the register port, where an access already finished keeps its acknowledge; ``cand_valid`` stays low; the run bit clears, so no crossing is admitted until it is set again; an access whose ``reg_ack`` rose before the reset is never executed again, even while ``reg_req`` is still high; a request still waiting for ``reg_ack`` is taken after the reset ends and acknowledged once; a ``reg_ack`` that rises during the reset or on one of the first four ``reg_clk`` edges after ``rst_n`` rises may belong to an access finished before the reset, whose write the reset has undone, and a later one belongs to an access executed after the reset; the core-side read data register keeps its value
    * - ``reg_rst_n``
      - returns the ``reg_clk`` side of the register port to idle and lowers ``reg_ack``; the core side sees the request fall, finishes any access in flight and lowers its busy level; an access cut by the reset may or may not take effect
 

@@ -102,11 +102,19 @@ module reg_port (
   );
 
   // handshake on clk
+  // a finished access keeps its acknowledge through a core reset while its
+  // request is still seen, so the request is not taken a second time after
+  // the reset. an access cut by the reset is taken again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      core_busy <= 1'b0;
-      core_ack <= 1'b0;
       access_valid <= 1'b0;
+      if (core_busy && core_ack && request_seen) begin
+        core_busy <= 1'b1;
+        core_ack <= 1'b1;
+      end else begin
+        core_busy <= 1'b0;
+        core_ack <= 1'b0;
+      end
     end else begin
       access_valid <= 1'b0;
       if (!core_busy) begin
