@@ -128,6 +128,9 @@ unit-cfg-bus-mutant:
 # unit tests of the units whose mutants the top-level bench missed
 include tools/unit_chain_xbar.mk tools/unit_momentum_unit.mk tools/unit_seg_store.mk
 
+# register port against core resets near an acknowledge
+include tools/reg_reset_sweep.mk
+
 # The locked bench in four-state simulation, one run a test. Sign-off runs it
 # two-state, where registers without a reset start at 0 or 1 and hide an
 # unknown value that the RTL takes into a compare.
