@@ -339,6 +339,8 @@ The merge has max(3, floor((2L + 44) / (L + 4))) entries, 3 at four engines and 
 An entry is free again for a crossing whose first word is taken in the cycle after the entry's deadline.
 Entries open at least nine cycles apart, and a crossing admitted sooner, or while every entry is busy, opens none: its records count late and nothing is sent for it.
 A record must be exactly four words ending with ``cand_last`` to count present.
+The merge holds two records of each tile, so it takes a tile's next record on any cycle while the previous one waits for its entry to close.
+A record without a valid candidate, such as a dropped crossing's, takes no room.
 A record still arriving at the deadline is absent there and late when its fourth word arrives.
 A crossing whose tiles are all absent is still sent, as four zero words.
 A tile whose record is not complete by then is marked absent and its words are ignored.

@@ -95,14 +95,19 @@ module cand_merge
   logic [3:0]                         holdoff;
   logic                               allocate;
 
+  logic [ENTRIES-1:0][NUM_TILES-1:0]  entry_filled;
+
   logic                               closing;
   logic [NUM_TILES-1:0]               close_present;
+  logic [NUM_TILES-1:0]               close_filled;
 
   // record assembly
   logic [NUM_TILES-1:0][1:0]          word_place;
   logic [NUM_TILES-1:0]               record_good;
   logic [NUM_TILES-1:0]               flag_seen;
-  logic [NUM_TILES-1:0]               slot_held;
+  logic [NUM_TILES-1:0][1:0]          set_held;
+  logic [NUM_TILES-1:0]               write_set;
+  logic [NUM_TILES-1:0]               read_set;
   logic [NUM_TILES-1:0][ENTRIES-1:0]  word_entry;
   logic [NUM_TILES-1:0]               word_taken;
   logic [NUM_TILES-1:0]               good_so_far;
@@ -110,10 +115,15 @@ module cand_merge
   logic [NUM_TILES-1:0]               record_kept;
   logic [NUM_TILES-1:0]               record_late;
   logic [NUM_TILES-1:0]               record_flagged;
+  logic [NUM_TILES-1:0]               record_filled;
   logic [ENTRIES-1:0][NUM_TILES-1:0]  record_here;
+  logic [ENTRIES-1:0][NUM_TILES-1:0]  record_stored;
 
-  // a word is taken while its crossing is open and its tile's slot is not
-  // holding an earlier record that waits for its close
+  // record slots, two sets a tile and one gated clock a word
+  logic [NUM_TILES-1:0][1:0][PLACES-1:0][STORED_W-1:0] set_word;
+
+  // a word is taken while its crossing is open and the set it goes to is
+  // not holding an earlier record that waits for its close
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       word_entry[tile] = '0;
@@ -123,24 +133,41 @@ module cand_merge
           word_entry[tile][entry] = 1'b1;
         end
       end
-      word_taken[tile] = (|word_entry[tile]) & ~slot_held[tile];
+      word_taken[tile] = (|word_entry[tile]) & ~set_held[tile][write_set[tile]];
       good_so_far[tile] = word_taken[tile] & (word_place[tile] == 2'd0 || record_good[tile]);
       record_done[tile] = word_valid[tile] & word_last[tile];
       record_kept[tile] = record_done[tile] & good_so_far[tile] & (word_place[tile] == 2'd3);
       record_late[tile] = record_done[tile] & ~record_kept[tile];
       record_flagged[tile] = record_done[tile] & (flag_seen[tile] | (|word_data[tile][30:26]));
+      record_filled[tile] = record_kept[tile] & (word_data[tile][CAND_VALID_BIT]
+        | set_word[tile][write_set[tile]][0][PAYLOAD_W] | set_word[tile][write_set[tile]][1][PAYLOAD_W]
+        | set_word[tile][write_set[tile]][2][PAYLOAD_W]);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         record_here[entry][tile] = record_kept[tile] & word_entry[tile][entry];
+        record_stored[entry][tile] = record_filled[tile] & word_entry[tile][entry];
       end
     end
   end
 
-  // a kept record holds its slot until its entry closes
+  // a kept record with a candidate holds its set until its entry closes,
+  // and the tile's next record goes to the other set. a record without
+  // candidates holds none, because the close reads no word of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_held <= '0;
+      set_held <= '0;
+      write_set <= '0;
+      read_set <= '0;
     end else begin
-      slot_held <= (slot_held & ~(closing ? close_present : '0)) | record_kept;
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        if (record_filled[tile]) begin
+          set_held[tile][write_set[tile]] <= 1'b1;
+          write_set[tile] <= !write_set[tile];
+        end
+        if (closing && close_filled[tile]) begin
+          set_held[tile][read_set[tile]] <= 1'b0;
+          read_set[tile] <= !read_set[tile];
+        end
+      end
     end
   end
 
@@ -167,26 +194,34 @@ module cand_merge
     end
   end
 
-  // record slots, one gated clock a word
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
+    for (genvar set = 0; set < 2; set++) begin : g_set
+      for (genvar place = 0; place < PLACES; place++) begin : g_place
+        logic                slot_clk;
+        logic [STORED_W-1:0] slot;
+
+        clock_gate u_slot_gate (
+          .clk(clk),
+          .enable(word_taken[tile] && write_set[tile] == 1'(set) && word_place[tile] == 2'(place)),
+          .test_enable(scan_en),
+          .gated_clk(slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          slot <= {word_data[tile][CAND_VALID_BIT], word_data[tile][PAYLOAD_W-1:0]};
+        end
+
+        assign set_word[tile][set][place] = slot;
+      end
+    end
+  end
+
+  // the oldest held record of each tile is the one its next close reads
   logic [NUM_TILES-1:0][PLACES-1:0][STORED_W-1:0] slot_word;
 
-  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
-    for (genvar place = 0; place < PLACES; place++) begin : g_place
-      logic                slot_clk;
-      logic [STORED_W-1:0] slot;
-
-      clock_gate u_slot_gate (
-        .clk(clk),
-        .enable(word_taken[tile] && word_place[tile] == 2'(place)),
-        .test_enable(scan_en),
-        .gated_clk(slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) begin
-        slot <= {word_data[tile][CAND_VALID_BIT], word_data[tile][PAYLOAD_W-1:0]};
-      end
-
-      assign slot_word[tile][place] = slot;
+  always_comb begin
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      slot_word[tile] = set_word[tile][read_set[tile]];
     end
   end
 
@@ -241,9 +276,11 @@ module cand_merge
         entry_crossing[entry] <= open_crossing;
         entry_timer[entry] <= TIMER_W'(OPEN_CYCLES);
         entry_present[entry] <= '0;
+        entry_filled[entry] <= '0;
       end else if (entry_open[entry]) begin
         entry_timer[entry] <= entry_timer[entry] - TIMER_W'(1);
         entry_present[entry] <= entry_present[entry] | record_here[entry];
+        entry_filled[entry] <= entry_filled[entry] | record_stored[entry];
       end
     end
   end
@@ -260,10 +297,12 @@ module cand_merge
   always_comb begin
     close_crossing = '0;
     close_present = '0;
+    close_filled = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (entry_closing[entry]) begin
         close_crossing = close_crossing | entry_crossing[entry];
         close_present = close_present | entry_present[entry];
+        close_filled = close_filled | entry_filled[entry];
       end
     end
   end
@@ -271,7 +310,7 @@ module cand_merge
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       for (int place = 0; place < PLACES; place++) begin
-        close_valid[tile][place] = close_present[tile] & slot_word[tile][place][PAYLOAD_W];
+        close_valid[tile][place] = close_filled[tile] & slot_word[tile][place][PAYLOAD_W];
         close_code[tile][place] = slot_word[tile][place][CAND_CODE_LSB +: CODE_W];
         close_momentum[tile][place] = slot_word[tile][place][CAND_MOMENTUM_LSB +: 8];
         close_position[tile][place] = slot_word[tile][place][CAND_POSITION_LSB +: 8];
