@@ -131,6 +131,9 @@ include tools/unit_chain_xbar.mk tools/unit_momentum_unit.mk tools/unit_seg_stor
 # register port against core resets near an acknowledge
 include tools/reg_reset_sweep.mk
 
+# merge timing at four, five and six engines
+include tools/merge_timing.mk
+
 # The locked bench in four-state simulation, one run a test. Sign-off runs it
 # two-state, where registers without a reset start at 0 or 1 and hide an
 # unknown value that the RTL takes into a compare.
