@@ -166,7 +166,7 @@ ir-sum:
 # recorded ones with the release bars), then the project's own checks. Each
 # step runs whatever the others gave, and its time is printed.
 SIGNOFF_STEP_ARGS ?= --record
-SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top lef-pins reports-tile cells-top flat-timing-top \
+SIGNOFF_STEPS := all signoff-tile signoff-top check-tile check-top lef-pins reports-tile cells-top flat-timing-top flat-timing-case-top \
   shift-endpoints-tile shift-endpoints-top ir-sum reset-check scan-check-final-tile scan-check-top
 signoff:
 	@failed=""; \

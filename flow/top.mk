@@ -13,7 +13,7 @@ $(TOP)/%: export TILE_FAST_LIB := $(TOP_TILE_FAST_LIB)
 
 .PHONY: floorplan-top scan-top power-grid-top spares-top global-place-top stitch-top place-top timing-top \
   bump-sources-top check-top clock-tree-top post-cts-top global-route-top route-top eco-top final-top gds-top \
-  views-top cells-top top-split flat-timing-top images-top signoff-quick-top signoff-top
+  views-top cells-top top-split flat-timing-top flat-timing-case-top images-top signoff-quick-top signoff-top
 
 floorplan-top: $(TOP)/floorplan.odb
 scan-top: $(TOP)/scan.odb
@@ -226,6 +226,7 @@ $(TOP)/stamps/flat_%: $(TOP_VIEWS) $(TILE)/views/polecat_tile.v $(TILE)/views/po
 	$(stamp)
 $(TOP)/reports/flat_%.txt: export FLAT_MODE = $(flat_mode)
 $(TOP)/reports/flat_%.txt: export FLAT_CORNER = $(patsubst $(flat_corner)=%,%,$(filter $(flat_corner)=%,$(flat_corner_names)))
+$(TOP)/reports/flat_%.txt: export FLAT_SDC = constraints/polecat_mtp.$(flat_mode).sdc
 $(TOP)/reports/flat_%.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
 $(TOP)/reports/flat_%.txt: export TILE_SPEF = $(TILE)/views/polecat_tile_$(flat_corner).spef
 $(TOP)/reports/flat_%.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v
@@ -233,6 +234,32 @@ $(TOP)/reports/flat_%.txt: export TOP_SPEF := $(TOP)/views/polecat_mtp.spef
 $(TOP)/reports/flat_%.txt: export FLAT_REPORT = $@
 $(TOP)/reports/flat_%.txt: $(TOP)/stamps/flat_%
 	$(call layout,polecat_mtp,scripts/flat_timing.tcl,$(TOP)/logs/flat_$*.log)
+
+# Flat timing must stop on a negative slack. The case file is the functional
+# constraints with setup and hold made to fail at SS, and the target passes
+# only if the run stops on exactly those two misses.
+FLAT_CASE_SDC := tests/cases/top_func_slack_missed.sdc
+FLAT_CASE_LOG := $(TOP)/logs/flat_case.log
+$(TOP)/reports/case_flat.txt: export FLAT_MODE := func
+$(TOP)/reports/case_flat.txt: export FLAT_CORNER := slow
+$(TOP)/reports/case_flat.txt: export FLAT_SDC := $(FLAT_CASE_SDC)
+$(TOP)/reports/case_flat.txt: export TILE_NETLIST := $(TILE)/views/polecat_tile.v
+$(TOP)/reports/case_flat.txt: export TILE_SPEF := $(TILE)/views/polecat_tile_ss.spef
+$(TOP)/reports/case_flat.txt: export TOP_NETLIST := $(TOP)/views/polecat_mtp.v
+$(TOP)/reports/case_flat.txt: export TOP_SPEF := $(TOP)/views/polecat_mtp.spef
+$(TOP)/reports/case_flat.txt: export FLAT_REPORT := $(TOP)/reports/case_flat.txt
+$(TOP)/reports/case_flat.txt: $(FLAT_CASE_SDC) scripts/flat_timing.tcl FORCE
+	$(call layout,polecat_mtp,scripts/flat_timing.tcl,$(FLAT_CASE_LOG))
+
+flat-timing-case-top: $(TOP_VIEWS) $(TILE)/views/polecat_tile.v $(TILE)/views/polecat_tile_ss.spef
+	rm -f $(FLAT_CASE_LOG) $(TOP)/reports/case_flat.txt
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP)/reports/case_flat.txt; then \
+	  echo "flat-timing-case-top: FAIL, flat timing passed on $(FLAT_CASE_SDC)"; exit 1; fi
+	@grep -h "^miss: \|flat timing:" $(FLAT_CASE_LOG)
+	@grep -q "^miss: setup slack -" $(FLAT_CASE_LOG) && grep -q "^miss: hold slack -" $(FLAT_CASE_LOG) \
+	  && grep -q "flat timing: 2 misses" $(FLAT_CASE_LOG) \
+	  || { echo "flat-timing-case-top: FAIL, the run stopped elsewhere"; exit 1; }
+	@echo "flat-timing-case-top: PASS, flat timing stops on both slacks"
 
 # pictures of the placed and the routed top, drawn by openroad from the DEF
 images-top: $(TOP)/reports/placed.png $(TOP)/reports/routed.png

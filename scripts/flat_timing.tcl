@@ -13,7 +13,7 @@ if {$mode ni {func shift}} {
 if {$corner ni {slow typical fast}} {
   error "flat timing: no corner $corner"
 }
-set mode_sdc [list constraints/$top_name.$mode.sdc constraints/$top_name.drivers.sdc]
+set mode_sdc [list $::env(FLAT_SDC) constraints/$top_name.drivers.sdc]
 foreach file [list $tech_lef {*}$cell_lefs {*}$::env([string toupper $corner]_LIB_FILES) \
   $tile_netlist $tile_spef $top_netlist $top_spef {*}$mode_sdc] {
   if {![file readable $file] || [file size $file] == 0} {
@@ -285,6 +285,9 @@ foreach {side label} {max setup min hold} {
   tell [format "%s_wns_ps %.1f" $label $worst]
   tell [format "%s_tns_ps %.1f" $label [total_negative_slack -$side]]
   tell [format "%s_failing_endpoints %d" $label $failing]
+  if {$worst < 0} {
+    miss [format "%s slack %.1f ps in %s mode at %s, %d endpoints failing" $label $worst $mode $corner $failing]
+  }
   set rank 0
   foreach end [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 4] {
     tell [describe $label [incr rank] $end $side]
@@ -390,5 +393,5 @@ tell [format "tile_pin_spread_ps %.1f" [expr {[lindex $pin_arrivals end] - [lind
 close $report
 
 if {$misses} {
-  error "flat timing: $misses clock misses"
+  error "flat timing: $misses misses"
 }
