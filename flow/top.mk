@@ -156,8 +156,10 @@ $(TOP)/route.odb: $(TOP)/stamps/detail_route
 	$(call layout,polecat_mtp,flow/top_detail_route.tcl,$(TOP)/logs/detail_route.log)
 	@grep -h "^routing:" $(TOP)/logs/detail_route.log
 
-# repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set
-ECO_CHANGE_TOP ?= flow/top_eco_change.tcl
+# repair on the extracted wires, after the edits of ECO_CHANGE_TOP if set;
+# flow/top_eco_change.tcl names cells of the layout of 505d121 and runs only
+# there
+ECO_CHANGE_TOP ?=
 $(TOP)/stamps/eco: $(TOP)/route.odb flow/top_eco.tcl flow/top_clock_balance.tcl $(TILE)/reports/clock_ss.txt \
   scripts/eco_steps.tcl $(ECO_CHANGE_TOP) $(TOP_LAYOUT) FORCE
 	$(stamp)
