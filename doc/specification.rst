@@ -339,8 +339,9 @@ The merge has max(3, floor((2L + 44) / (L + 4))) entries, 3 at four engines and 
 An entry is free again for a crossing whose first word is taken in the cycle after the entry's deadline.
 Entries open at least nine cycles apart, and a crossing admitted sooner, or while every entry is busy, opens none: its records count late and nothing is sent for it.
 A record must be exactly four words ending with ``cand_last`` to count present.
-The merge holds two records of each tile, so it takes a tile's next record on any cycle while the previous one waits for its entry to close.
-A record without a valid candidate, such as a dropped crossing's, takes no room.
+A record with a valid candidate holds its tile's slots in the merge until its entry closes.
+A record without one, such as a dropped crossing's, holds none, so the tile's next record is taken on any cycle while it waits for its entry to close.
+At every engine count from 4 to 6 a tile's next record reaches the merge at least one cycle after the close of an entry whose record holds the slots (a fitted record at least L - 13 cycles after it), because a record with a candidate needs three segment words and so closes its bank later than an empty crossing.
 A record still arriving at the deadline is absent there and late when its fourth word arrives.
 A crossing whose tiles are all absent is still sent, as four zero words.
 A tile whose record is not complete by then is marked absent and its words are ignored.

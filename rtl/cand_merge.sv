@@ -105,9 +105,7 @@ module cand_merge
   logic [NUM_TILES-1:0][1:0]          word_place;
   logic [NUM_TILES-1:0]               record_good;
   logic [NUM_TILES-1:0]               flag_seen;
-  logic [NUM_TILES-1:0][1:0]          set_held;
-  logic [NUM_TILES-1:0]               write_set;
-  logic [NUM_TILES-1:0]               read_set;
+  logic [NUM_TILES-1:0]               slot_held;
   logic [NUM_TILES-1:0][ENTRIES-1:0]  word_entry;
   logic [NUM_TILES-1:0]               word_taken;
   logic [NUM_TILES-1:0]               good_so_far;
@@ -119,11 +117,11 @@ module cand_merge
   logic [ENTRIES-1:0][NUM_TILES-1:0]  record_here;
   logic [ENTRIES-1:0][NUM_TILES-1:0]  record_stored;
 
-  // record slots, two sets a tile and one gated clock a word
-  logic [NUM_TILES-1:0][1:0][PLACES-1:0][STORED_W-1:0] set_word;
+  // record slots, one gated clock a word
+  logic [NUM_TILES-1:0][PLACES-1:0][STORED_W-1:0] slot_word;
 
-  // a word is taken while its crossing is open and the set it goes to is
-  // not holding an earlier record that waits for its close
+  // a word is taken while its crossing is open and its tile's slots are not
+  // holding an earlier record that waits for its close
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       word_entry[tile] = '0;
@@ -133,15 +131,14 @@ module cand_merge
           word_entry[tile][entry] = 1'b1;
         end
       end
-      word_taken[tile] = (|word_entry[tile]) & ~set_held[tile][write_set[tile]];
+      word_taken[tile] = (|word_entry[tile]) & ~slot_held[tile];
       good_so_far[tile] = word_taken[tile] & (word_place[tile] == 2'd0 || record_good[tile]);
       record_done[tile] = word_valid[tile] & word_last[tile];
       record_kept[tile] = record_done[tile] & good_so_far[tile] & (word_place[tile] == 2'd3);
       record_late[tile] = record_done[tile] & ~record_kept[tile];
       record_flagged[tile] = record_done[tile] & (flag_seen[tile] | (|word_data[tile][30:26]));
       record_filled[tile] = record_kept[tile] & (word_data[tile][CAND_VALID_BIT]
-        | set_word[tile][write_set[tile]][0][PAYLOAD_W] | set_word[tile][write_set[tile]][1][PAYLOAD_W]
-        | set_word[tile][write_set[tile]][2][PAYLOAD_W]);
+        | slot_word[tile][0][PAYLOAD_W] | slot_word[tile][1][PAYLOAD_W] | slot_word[tile][2][PAYLOAD_W]);
       for (int entry = 0; entry < ENTRIES; entry++) begin
         record_here[entry][tile] = record_kept[tile] & word_entry[tile][entry];
         record_stored[entry][tile] = record_filled[tile] & word_entry[tile][entry];
@@ -149,25 +146,14 @@ module cand_merge
     end
   end
 
-  // a kept record with a candidate holds its set until its entry closes,
-  // and the tile's next record goes to the other set. a record without
-  // candidates holds none, because the close reads no word of it.
+  // a kept record with a candidate holds its tile's slots until its entry
+  // closes. a record without candidates holds none, because the close reads
+  // no word of it, so the tile's next record is taken meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_held <= '0;
-      write_set <= '0;
-      read_set <= '0;
+      slot_held <= '0;
     end else begin
-      for (int tile = 0; tile < NUM_TILES; tile++) begin
-        if (record_filled[tile]) begin
-          set_held[tile][write_set[tile]] <= 1'b1;
-          write_set[tile] <= !write_set[tile];
-        end
-        if (closing && close_filled[tile]) begin
-          set_held[tile][read_set[tile]] <= 1'b0;
-          read_set[tile] <= !read_set[tile];
-        end
-      end
+      slot_held <= (slot_held & ~(closing ? close_filled : '0)) | record_filled;
     end
   end
 
@@ -195,33 +181,22 @@ module cand_merge
   end
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : g_tile
-    for (genvar set = 0; set < 2; set++) begin : g_set
-      for (genvar place = 0; place < PLACES; place++) begin : g_place
-        logic                slot_clk;
-        logic [STORED_W-1:0] slot;
+    for (genvar place = 0; place < PLACES; place++) begin : g_place
+      logic                slot_clk;
+      logic [STORED_W-1:0] slot;
 
-        clock_gate u_slot_gate (
-          .clk(clk),
-          .enable(word_taken[tile] && write_set[tile] == 1'(set) && word_place[tile] == 2'(place)),
-          .test_enable(scan_en),
-          .gated_clk(slot_clk)
-        );
+      clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(word_taken[tile] && word_place[tile] == 2'(place)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
 
-        always_ff @(posedge slot_clk) begin
-          slot <= {word_data[tile][CAND_VALID_BIT], word_data[tile][PAYLOAD_W-1:0]};
-        end
-
-        assign set_word[tile][set][place] = slot;
+      always_ff @(posedge slot_clk) begin
+        slot <= {word_data[tile][CAND_VALID_BIT], word_data[tile][PAYLOAD_W-1:0]};
       end
-    end
-  end
 
-  // the oldest held record of each tile is the one its next close reads
-  logic [NUM_TILES-1:0][PLACES-1:0][STORED_W-1:0] slot_word;
-
-  always_comb begin
-    for (int tile = 0; tile < NUM_TILES; tile++) begin
-      slot_word[tile] = set_word[tile][read_set[tile]];
+      assign slot_word[tile][place] = slot;
     end
   end
 
