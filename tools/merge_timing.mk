@@ -30,20 +30,16 @@ $(MERGE_TIMING)/engines_%/merge_timing.log: $(MERGE_TIMING)/engines_%/polecat_pk
   tb/models/icg_cell.sv $(MERGE_TIMING_TB)
 	$(call simulate4,merge_timing_tb,$< $(MERGE_TIMING_RTL) tb/models/icg_cell.sv $(MERGE_TIMING_TB),$@)
 
-# The six-engine run on a copy of the merge as it was before the repair:
-# its two record sets never alternate and every kept record holds the one
-# that is used, empty or not. The target passes only if the run fails
-# there, on the pair's candidates.
+# The six-engine run on a copy of the merge as it was before the repair, in
+# which every kept record holds its tile's slots, empty or not. The target
+# passes only if the run fails there, on the pair's candidates.
 .PHONY: merge-timing-before
 MERGE_TIMING_BEFORE := $(MERGE_TIMING)/before
 merge-timing-before: $(MERGE_TIMING)/engines_6/polecat_pkg.sv
 	@mkdir -p $(MERGE_TIMING_BEFORE)
-	sed -e 's/write_set\[tile\] <= !write_set\[tile\];/write_set[tile] <= write_set[tile];/' \
-	  -e 's/read_set\[tile\] <= !read_set\[tile\];/read_set[tile] <= read_set[tile];/' \
-	  -e 's/record_filled\[tile\] = record_kept\[tile\] & (/&1'"'"'b1 | /' rtl/cand_merge.sv \
-	  > $(MERGE_TIMING_BEFORE)/cand_merge.sv
-	@test $$(diff rtl/cand_merge.sv $(MERGE_TIMING_BEFORE)/cand_merge.sv | grep -c '^>') -eq 3 \
-	  || { echo "merge-timing-before: the copy does not differ in exactly three lines"; exit 1; }
+	sed 's/record_filled\[tile\] = record_kept\[tile\] & (/&1'"'"'b1 | /' rtl/cand_merge.sv > $(MERGE_TIMING_BEFORE)/cand_merge.sv
+	@test $$(diff rtl/cand_merge.sv $(MERGE_TIMING_BEFORE)/cand_merge.sv | grep -c '^>') -eq 1 \
+	  || { echo "merge-timing-before: the copy does not differ in exactly one line"; exit 1; }
 	@poppy sim --threads $(THREADS) --top merge_timing_tb --seed $(SIM_SEED) $< \
 	  $(filter-out rtl/cand_merge.sv,$(MERGE_TIMING_RTL)) $(MERGE_TIMING_BEFORE)/cand_merge.sv tb/models/icg_cell.sv \
 	  $(MERGE_TIMING_TB) > $(MERGE_TIMING_BEFORE)/merge_timing.log 2>&1; \
