@@ -129,7 +129,7 @@ shift-endpoints-tile: $(ENDPOINTS)/polecat_tile_func.txt $(ENDPOINTS)/polecat_ti
 # two gate inputs, captured by no clock. In shift mode the paths go on through
 # the gates to the registers, which are endpoints of both modes. The names are
 # the routed netlist's, so a new netlist of the top needs its own list.
-SHIFT_ENDPOINTS_FUNC_ONLY_TOP := _19175_/A _20042_/A1
+SHIFT_ENDPOINTS_FUNC_ONLY_TOP := _17733_/B _18360_/A1
 shift-endpoints-top: $(ENDPOINTS)/polecat_mtp_func.txt $(ENDPOINTS)/polecat_mtp_shift.txt scripts/compare_endpoints.py
 	python3 scripts/compare_endpoints.py $(addprefix --reference-only ,$(SHIFT_ENDPOINTS_FUNC_ONLY_TOP)) \
 	  $(word 1,$^) $(word 2,$^)

@@ -9,11 +9,12 @@ set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-# Registers and clock gates that the placer drew west of the column go to
-# the column's west edge at their height, since legalising puts them in the
-# strip otherwise. In the strip they took a light branch
-# of the column's tree into the central channel, which arrived 12 ps early
-# and set the block's skew.
+# Cells that the placer drew west of the column go to the column's west edge
+# at their height, since legalising puts them in the strip otherwise. In the
+# strip a register took a light branch of the column's tree into the central
+# channel, which arrived 12 ps early and set the block's skew, and a gate of
+# the configuration bus's read multiplexer split its path, which then crossed
+# the 130 um between strip and column four times.
 set block [ord::get_db_block]
 set column_left {}
 foreach row [$block getRows] {
@@ -24,7 +25,7 @@ foreach row [$block getRows] {
 }
 set moved 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [$inst getPlacementStatus] ne "PLACED"} {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -33,7 +34,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "global place: $moved registers moved into the column"
+puts "global place: $moved cells moved into the column"
 
 write_db $build/global_place.odb
 write_def $build/global_place.def
