@@ -28,7 +28,7 @@ bump-sources-top: $(TOP)/bump_sources.toml
 check-top: $(TOP)/reports/check_floorplan.txt
 	@cat $<
 
-$(TOP)/stamps/floorplan: $(TOP)/synth/polecat_mtp.v flow/top_floorplan.tcl $(TOP_LAYOUT) FORCE
+$(TOP)/stamps/floorplan: $(TOP)/synth/polecat_mtp.v flow/top_floorplan.tcl flow/top_pins.txt $(TOP_LAYOUT) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	$(call layout,polecat_mtp,flow/top_floorplan.tcl,$(TOP)/logs/floorplan.log)

@@ -104,26 +104,37 @@ set west [lsort -real -index 0 $west]
 set clock_y [expr {([lindex $west [expr {$tile_rows / 2 - 1}] 1] + [lindex $west [expr {$tile_rows / 2}] 0]) / 2}]
 place_pin -pin_name clk -layer $clock_pin_layer -location [list 0 $clock_y] -force_to_die_boundary
 
-# pins by edge
-proc ports_matching {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
+# The signal pins keep release 1.3's places, where the chip's floorplan has
+# them. place_pins put them there by edge (segments at the bottom, candidates
+# at the top, the register, scan and reset ports in the middle of the east
+# edge), but it orders them by the netlist as well, and the top's new netlist
+# moved 784 of them. flow/top_pins.txt holds each pin's layer and shape.
+set pin_table [open [file join [file dirname [info script]] top_pins.txt]]
+set pins_placed 0
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line]} {
+    continue
   }
-  return $names
+  lassign $line name layer_name x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the pin table names $name, which is no port of $top_name"
+  }
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "floorplan: the pin table puts $name on $layer_name, which is no layer"
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+  $bpin setPlacementStatus PLACED
+  incr pins_placed
 }
-set middle [expr {$die_size / 2.0}]
-set_io_pin_constraint -pin_names [ports_matching {seg_*}] -region bottom:$column_left-$core_right
-set_io_pin_constraint -pin_names [ports_matching {cand_*}] -region top:$column_left-$core_right
-set_io_pin_constraint -pin_names [ports_matching {reg_* scan_* rst_n}] \
-  -region right:[expr {$middle - $east_pin_span / 2}]-[expr {$middle + $east_pin_span / 2}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    error "floorplan: port [$bterm getName] has no place in the pin table"
+  }
+}
 
 write_db $build/floorplan.odb
 write_def $build/floorplan.def
@@ -134,6 +145,7 @@ puts $report [format "die_um %.3f x %.3f" $die_size $die_size]
 puts $report [format "tile_um %.3f x %.3f" $tile_width $tile_height]
 puts $report [format "column_um %.3f %.3f to %.3f %.3f" $column_left $core_bottom $core_right $core_top]
 puts $report [format "strip_um %.3f to %.3f" $strip_left $strip_right]
+puts $report "pins_from_table $pins_placed"
 foreach inst $tiles {
   set box [$inst getBBox]
   puts $report [format "tile %s %s %.3f %.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]

@@ -39,8 +39,6 @@ set strip_sites 120
 # layers
 set signal_layers M2-M7
 set supply_layers {M8 M9}
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M3 M5}
 set clock_pin_layer M6
 
 # Power grid. The stacked vias from the rails to M7 leave M5 pads nearly as
