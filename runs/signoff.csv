@@ -3,19 +3,19 @@ polecat_mtp,bench_event_interval_cycles,25
 polecat_mtp,bench_latency_cycles,72
 polecat_mtp,bench_traffic_end_ns,7199
 polecat_mtp,bench_traffic_start_ns,5715
-polecat_mtp,cell_area_um2,3673.33
+polecat_mtp,cell_area_um2,3687.53
 polecat_mtp,core_area_um2,81245.2
 polecat_mtp,die_area_um2,128795
 polecat_mtp,excepted_endpoints,1064
 polecat_mtp,exceptions,19
-polecat_mtp,hold_slack_ns,0.016468
+polecat_mtp,hold_slack_ns,0.015325
 polecat_mtp,max_delays_ns,10.926
 polecat_mtp,period_ns,0.926
-polecat_mtp,power_mw,92.8223
-polecat_mtp,setup_slack_ns,0.016292
-polecat_mtp,synth_cells,16194
-polecat_mtp,timed_endpoints,21086
-polecat_mtp,wire_length_um,500232
+polecat_mtp,power_mw,92.9952
+polecat_mtp,setup_slack_ns,0.072569
+polecat_mtp,synth_cells,16355
+polecat_mtp,timed_endpoints,21182
+polecat_mtp,wire_length_um,451684
 polecat_tile,bench_event_interval_cycles,25
 polecat_tile,bench_latency_cycles,72
 polecat_tile,bench_traffic_end_ns,7199
