@@ -4,10 +4,41 @@ Integration notes
 Polecat-MTP is delivered as one hardened block, ``polecat_mtp``, with its eight ``polecat_tile`` partitions inside.
 The chip integrator receives the block GDS, its LEF and Liberty views, the netlist, the SPEF of each level and the constraints by mode.
 ``make`` builds both levels to GDS and every view below from the RTL and the scripts in this repository.
-These notes describe release 1.4, commit ``505d121`` (``runs/release_1_4.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
+These notes describe release 1.5, commit ``2b32f3a`` (``runs/release_1_5.rst``), and their generated tables come from that release's build; ``runs/releases.rst`` lists every release by its commit.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
+
+Release 1.5 repairs two faults of the top's logic and lays out the top anew on release 1.4's tiles (``runs/release_1_5.rst``).
+
+* Register port: an access acknowledged before ``rst_n`` falls is no longer executed again after the reset. A ``reg_ack`` that rises during a core reset or within four ``reg_clk`` cycles after it may still belong to an access finished before the reset, whose write the reset has undone (``doc/interface.rst``, Resets), so software that writes a register just before a core reset must write it again after the reset.
+* Merge: a tile's record without a candidate no longer holds the tile's record slots until its crossing closes. At the delivered four engines no output changes; at six engines crossings at the tile's event interval are no longer lost (``doc/specification.rst``, Merge).
+* The tile is unchanged: its GDS, abstract, timing models, netlist and parasitics are release 1.4's, and its stream has release 1.4's digest.
+* New GDS of the block: the top's own cells and wires are placed and routed anew, while the tile copies are release 1.4's (table below).
+* The same LEF pins: the block keeps release 1.3's outline and every pin's layer, shape and place (``make lef-pins``, ``frozen``); the pins now come from a table of release 1.3's places (``flow/top_pins.txt``).
+* New Liberty, netlist and SPEF of the block, and new clock insertions (tables below).
+* New scan patterns for the top's chains, which are stitched anew through the top's new flip-flops; the tiles' chains are unchanged. The chains keep their ports, their count and their balance.
+* The constraints of both modes are unchanged, and so are the power grid, the bump feed points and the ports.
+
+The block's layers that differ from release 1.4's GDS (the flat XOR of ``scripts/mask_layers.py``, run on this release's build against a rebuild of ``505d121`` whose streams have release 1.4's digests, ``runs/release_1_5.rst``, Masks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS number
+     - Changed
+   * - Gate, GCut, Active, LIG, LISD, SDT, SLVT, LVT, and V0 to M7
+     - 7, 10, 11, 16 to 21, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 88, 97, 98
+     - yes, in the top's own cells and wires only; the tile copies are unchanged
+   * - well, fin, Nselect, Pselect, V7, M8, V8, M9, the boundary, and the pin and label shapes (datatypes 2 and 251)
+     - 1, 2, 12, 13, 75, 80, 85, 90, 100, 235 and those datatypes
+     - no
+
+Take the block's GDS as a new mask set up to M7, with the tile's masks as in release 1.4.
+
+Changes in release 1.4
+----------------------
 
 Release 1.4 builds the tile anew from its RTL, with clock gates added for power, and lays out the top anew on the new tiles (``runs/tile_power.rst``, ``runs/release_1_4.rst``).
 

@@ -287,6 +287,26 @@ Slacks are at SS for setup and at the worst of SS and FF for hold; the commit na
      - 0
      - 0
      - 3,673 (top's own cells, 60.4 of it spares)
+   * - ``release_1_5``
+     - ``2b32f3a``
+     - tile
+     - clean ``make`` (the tile from release 1.4's RTL and flow, its stream with release 1.4's digest), ``make handoff``, then ``make signoff`` with ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +29.5
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 5,820 (66.5 of it spares, all unused)
+   * - ``release_1_5``
+     - ``2b32f3a``
+     - top
+     - clean ``make`` (the top synthesised and laid out anew with the two repairs), ``make handoff``, then ``make signoff`` with ``--release``: SIGNOFF PASS, ``frozen`` passed
+     - +72.6 (flat +22.4)
+     - 0
+     - +15.3 (flat +15.5)
+     - 0
+     - 0
+     - 3,688 (top's own cells, 60.4 of it spares)
 
 Records
 -------
@@ -316,6 +336,7 @@ Records
 * ``release_1_3.rst``: release 1.3 from a clean checkout in one whole run, the top placed and routed anew on release 1.2's tiles, ``frozen`` at both levels, each target beside release 1.2's.
 * ``tile_power.rst``: the tile's power of release 1.3 split by class, unit, drive, flavour and cause, the plan with its arithmetic, the scratch builds that judged each fix, and release 1.4's tile after them, with the slack spent.
 * ``release_1_4.rst``: release 1.4 from a clean checkout in one whole run, both levels built anew from this commit, ``frozen`` at both levels against release 1.3, each target beside release 1.3's.
+* ``release_1_5.rst``: release 1.5 from a clean checkout in one whole run, the register port and merge repairs with their tests, the flat timing check that judges slack, and the top laid out anew on release 1.4's tiles, each target beside release 1.4's.
 * ``releases.rst``: the release table, each release by its commit.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record`` check compares with; it is written by ``signoff run --record``.

@@ -38,3 +38,8 @@ Each release builds from its own commit with ``make``, as its record describes.
      - ``release_1_4.rst``
      - SIGNOFF PASS at both levels, ``frozen`` passed at both
      - new base: the tile built anew from its RTL with new clock gates, and the top laid out anew on it, with new scan chains
+   * - 1.5
+     - ``2b32f3a``
+     - ``release_1_5.rst``
+     - SIGNOFF PASS at both levels, ``frozen`` passed at both
+     - release 1.4's tiles; the top synthesised and laid out anew with the register port and merge repairs, its pins from release 1.3's table
